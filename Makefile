@@ -1,0 +1,62 @@
+# ==============================================================================
+# Makefile : whitchurch_fdc from RTL to placed database and sign-off
+# ==============================================================================
+
+CORES        ?= 8
+CONFIG       := signoff/whitchurch_fdc.toml
+FLOW_DIR     := $(CURDIR)/build/flow
+RESULTS      := $(FLOW_DIR)/results/ihp-sg13g2/whitchurch_fdc/base
+STAGE        := scripts/stage.sh
+FLOW         := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+                FLOW_VARIANT=base NUM_CORES=$(CORES)
+
+RTL          := $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS := $(RTL) constraints/func.sdc flow/config.mk
+PLAN_INPUTS  := $(wildcard flow/hooks/*.tcl)
+
+.PHONY: all cases bench function synth floorplan place early check-floorplan ci clean
+
+all: place check-floorplan early
+
+# ------------------------------------------------------------------------------
+# Reference model and bench
+# ------------------------------------------------------------------------------
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+synth:
+	$(STAGE) synth "" "$(SYNTH_INPUTS)" "$(RESULTS)/1_*" $(FLOW) synth
+
+floorplan: synth
+	$(STAGE) floorplan synth "$(PLAN_INPUTS)" "$(RESULTS)/2_*" $(FLOW) floorplan
+
+place: floorplan
+	$(STAGE) place floorplan "" "$(RESULTS)/3_*" $(FLOW) place
+
+# ------------------------------------------------------------------------------
+# Checks of the placed design
+# ------------------------------------------------------------------------------
+
+early: place
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
+
+check-floorplan: place
+	openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl \
+	    | tee build/check_floorplan.log
+
+ci: bench place early check-floorplan
+
+clean:
+	rm -rf build/flow build/stamps build/signoff

@@ -1,0 +1,61 @@
+# ==============================================================================
+# shift.sdc : scan shift mode constraints
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set shift_period 40.0
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Both clocks shift at 25 MHz from their own pins.
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_cfg  -period $shift_period [get_ports clk_cfg]
+
+set_clock_uncertainty -setup 1.2  [get_clocks {clk_core clk_cfg}]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk_core clk_cfg}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode: clock gates forced open, reset synchronizers bypassed.
+set_case_analysis 1 [get_ports scan_mode]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 5 hold clk_core flops and chains 6 and 7 clk_cfg flops.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set cfg_scan_in   [get_ports {scan_in[6] scan_in[7]}]
+set cfg_scan_out  [get_ports {scan_out[6] scan_out[7]}]
+set core_reference [at_mean_arrival clk_core]
+set cfg_reference  [at_mean_arrival clk_cfg]
+
+set_input_delay  {*}$core_reference -max [expr {0.40 * $shift_period}] $core_scan_in
+set_input_delay  {*}$core_reference -min 0.0                            $core_scan_in
+set_output_delay {*}$core_reference -max [expr {0.50 * $shift_period}] $core_scan_out
+set_output_delay {*}$core_reference -min 0.0                            $core_scan_out
+set_input_delay  {*}$cfg_reference  -max [expr {0.40 * $shift_period}] $cfg_scan_in
+set_input_delay  {*}$cfg_reference  -min 0.0                            $cfg_scan_in
+set_output_delay {*}$cfg_reference  -max [expr {0.50 * $shift_period}] $cfg_scan_out
+set_output_delay {*}$cfg_reference  -min 0.0                            $cfg_scan_out

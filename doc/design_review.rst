@@ -1,0 +1,67 @@
+==============================================================================
+Whitchurch-FDC design review
+==============================================================================
+
+.. Faults found in the plan, their fixes and their coverage
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by reading, with concrete
+cases worked through it: ordinary operation, limits, errors and mode changes,
+and the area, timing and floorplan budgets. A second reading of the plan
+added rows DR-15 and DR-16. Each row below gives the failing case, its
+severity, the fix now in the specification, and the bench run, proof or flow
+run that covers it. Bench runs are named by their plusargs.
+
+2 Findings
+==========
+
+The serious findings are listed first.
+
+======  ========  =====================================================  ==================================================  ====================================
+Row     Severity  Failing case                                           Fix                                                 Covered by
+======  ========  =====================================================  ==================================================  ====================================
+DR-1    serious   An update loaded in one cycle reaches the output at    An update for N takes effect from y(N). The apply   bench ``test=update``
+                  different depths: enabling lane 2 with the delay       strobe leaves 14 cycles ahead and travels down
+                  stepping 16 to 1,200.5 and the gain 0 to 1 sums about  each lane, each group loading as sample N passes
+                  ten samples 1,184 samples out of line, and a gated     it. The gate opens at the accumulator load and
+                  lane's frozen stages are summed when its mask lifts.   the combiner masks the lane until sample N.
+DR-2    serious   With 8 fraction bits and d = 100.999 the fraction      Half an LSB of mu is added before the split, the    bench ``test=frac``
+                  rounds to 256, mu wraps to 0 and the taps stay at      taps come from the sum's integer part and mu is
+                  100, one sample off at every integer crossing.         its truncated fraction.
+DR-3    serious   ARM answered at the update's end blocks every later    ARM is answered at once (OK, BUSY,                  bench ``test=arm``
+                  command for up to days; answered at once, a later      CORE_IN_RESET), and the outcome is a register.
+                  abort would be a second response to one command.
+DR-4    serious   A config reset between core edges N-2 and N-1 clears   The shadows, the apply count and the mask are       bench ``test=cfgreset``
+                  the shadows while the core still sees the arm, so a    cleared only in the first config cycle after the
+                  lane loads zeros or a mix of old and cleared bits.     reset; the arm request is withdrawn at once.
+DR-5    serious   A config reset in mid-packet leaves a data word to be  Headers carry a marker and odd parity, a bad        bench ``test=packets``
+                  parsed as a header, which can write a wrong register   header gets one ERROR and the parser discards to
+                  with status OK; a response cut short has no TLAST.     TLAST; the router resets its own partial packets.
+DR-6    serious   6,900 scan flops at 63.5 um2 fill most of the planned  The core is sized from the measured cell area       ``make check-floorplan`` (floorplan
+                  core, so the old outline would start at 61%.           after scan replacement by the outline hook.         stage, 52 +- 1%)
+DR-7    minor     With the counter 1,000 short of its wrap and N 4,000   Counts are compared modulo 2^48; zero-fill uses a   formal ``apply_compare``
+                  past it, an unsigned compare applies 5,000 early.      saturating written count, not the counter.
+DR-8    minor     A core reset sets the delay to 0, outside 16 to        The reset delay is 16.0, and flags are raised       bench ``test=resets``
+                  2,032, and flags every lane.                           only for enabled lanes.
+DR-9    minor     A core reset can tear a status snapshot.               Snapshot registers have no reset; a cut snapshot    bench ``test=resets``
+                                                                         answers CORE_IN_RESET.
+DR-10   minor     d = 16 with a negative rate wraps to 2,047.99.         The delay saturates at both ends.                   bench ``test=limits``
+DR-11   minor     The chip's two blocks may start their counters one     The integration notes say so; the controller        none needed in this block
+                  cycle apart.                                           reads each block's counter.
+DR-12   minor     The core formula and the utilization definition        Utilization is over the core less the keep-out,     ``make check-floorplan``
+                  disagreed about the keep-out.                          and the core includes the keep-out.
+DR-13   minor     No value of FRAC_BITS brings the count to 32,000.      FRAC_BITS is set by the rule and the planned size   first synthesis record in runs/
+                                                                         corrected to the measured count.
+DR-14   minor     The address loop was budgeted at 400 um, not 530 um    Budget corrected; the loop is read in the first     first placement record in runs/
+                  plus a hold delay cell.                                placement's timing report.
+DR-15   serious   All lanes are armed and the strobe falls two core      The lane mask is held like the apply count, kept    bench ``test=cfgreset``; sign-off
+                  cycles after rst_cfg_n falls. A mask cleared with the  through the config reset, cleared after release,    ``crossings`` (qualified)
+                  arm request can be sampled half-cleared (0011), so     and listed as a qualified crossing.
+                  lanes 0 and 1 take the update and lanes 2 and 3 not.
+DR-16   serious   The strobe fires and the done level rises and falls    Applied, applied late and dropped are recorded in   bench ``test=cfgreset`` (outcome
+                  while the config side is in reset; after release it    the core (UPDATE_OUTCOME), read by snapshot; the    read after each reset)
+                  can only report the update as dropped although the     config side keeps only pending and aborted.
+                  lanes run on the new values.
+======  ========  =====================================================  ==================================================  ====================================

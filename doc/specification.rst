@@ -1,0 +1,200 @@
+==============================================================================
+Whitchurch-FDC specification
+==============================================================================
+
+.. Function, formats, timing, floorplan and clocking
+
+1 Function
+==========
+
+Whitchurch-FDC realigns up to four copies of one carrier, each delayed
+differently on its way to the payload, to a fraction of a sample. Each copy
+is then rotated in phase, scaled by a real gain and added to the others. One
+sample enters on every input and one sample leaves the output in every core
+clock cycle, so throughput equals the core clock rate: 133.3 MS/s at the base
+clock and 137.9 MS/s after the timing ECO. The chip holds two instances, one
+per polarization.
+
+For output sample n the block computes
+
+    y(n) = sum over enabled lanes k of  g_k(n) * exp(j * phi_k(n)) * x_k(n - d_k(n))
+
+where x_k between samples is given by a cubic Lagrange interpolator in Farrow
+form, d_k is the lane's delay in samples and n is the sample count. Ports,
+packets, registers and the update and reset rules are given in the interface
+document. This document gives the arithmetic to the bit, the pipeline, and the
+floorplan and clocking.
+
+The parameter ``FRAC_BITS`` (written F below) is the resolution of the
+fractional delay. It is 6 in this design (section 7).
+
+2 Block diagram
+===============
+
+Each input feeds one lane (``fdc_lane``). The units of a lane are listed
+below in data-flow order.
+
+=====================  ==================================================================
+Module                 Function
+=====================  ==================================================================
+``fdc_write_packer``   packs four samples into a 64-bit word and writes it in its slot
+``fdc_skew_ram``       one 256x64 single-port macro with its read-data register
+``fdc_delay_acc``      delay, rate and rate-change accumulators
+``fdc_read_sched``     bank and word choice, word fetch and tap select
+``fdc_farrow``         cubic Lagrange coefficients and Horner evaluation
+``fdc_rotator``        phase accumulator, sine table, gain and complex multiply
+``fdc_lane_regs``      shadow registers of one lane, config domain
+=====================  ==================================================================
+
+The lanes meet in ``fdc_combiner``. ``fdc_timebase`` holds the sample
+counter, the apply strobe and the core status. ``fdc_cmd_port`` parses
+commands, writes the shadow registers and returns responses. Clock gates,
+synchronizers and reset synchronizers are wrapped by ``fdc_clock_gate``,
+``fdc_sync`` and ``fdc_reset_sync``.
+
+3 Skew buffer
+=============
+
+Each lane writes two macros of 256 words of 64 bits, one for even words and
+one for odd words. Sample s is stored in word w = floor(s / 4), in bits
+16 * (s mod 4) + 15 down to 16 * (s mod 4), and word w goes to bank w mod 2 at
+address floor(w / 2) mod 256. The buffer holds 2,048 samples, which is 15.4 us
+at 133.3 MHz and 14.9 us at 137.9 MHz.
+
+A word is written in the cycle after its fourth sample is captured, so bank 0
+is written in the cycles whose sample count is 4 modulo 8 and bank 1 in those
+whose count is 0 modulo 8. A bank cannot be read in its write slot. A sample
+is readable by a read issued at least one cycle after its word's write.
+
+The macros have no reset. A read of sample s returns zero when s was not
+written since the last core reset. This is decided by a count of samples
+written since the reset, which saturates at 2,048, and never by the sample
+counter, which wraps. The packer and the banks keep running while a lane is
+disabled, so its history is always current.
+
+4 Arithmetic
+============
+
+4.1 Delay accumulator
+---------------------
+
+Each lane advances three values on every sample. In the formulas below,
+``>>`` is an arithmetic shift to the right and clamp(v, lo, hi) limits v to
+the range lo to hi.
+
+==============  =========================================  ========================================
+Value           Format                                     Next value
+==============  =========================================  ========================================
+delay d         unsigned 64 bits, 11 integer and 53        d(n+1) = clamp(d(n) + (r(n) >> 11),
+                fraction bits, in samples                  DMIN, DMAX)
+rate r          signed 64 bits, LSB 2^-64 sample per       r(n+1) = clamp(r(n) + c, -RMAX, RMAX)
+                sample
+rate change c   signed 32 bits, LSB 2^-64 sample per       held
+                sample squared
+==============  =========================================  ========================================
+
+The limits are DMIN = 16 * 2^53 (16.0 samples), DMAX = 2032 * 2^53 (2,032.0
+samples) and RMAX = 2^58 - 1 (just under 2^-6 sample per sample). The sums
+are formed at full width before the clamp, so nothing wraps. A clamp of d(n)
+sets the lane's delay flag, and a clamp of r(n) sets its rate flag, when the
+lane is enabled for sample n. A value loaded by an update for N is clamped
+in the same way, and flagged when the newly loaded enable is set. A core reset sets d to 16.0 and r and c to zero. A disabled
+lane holds d and r.
+
+4.2 Taps and fractional delay
+-----------------------------
+
+For output sample n the delay is rounded by adding half an LSB of the
+fractional delay:
+
+    e = d(n) + 2^(53 - F - 1),   D = floor(e / 2^53),   mu = floor(e / 2^(53 - F)) mod 2^F
+
+The four taps are x(n - D + 1), x(n - D), x(n - D - 1) and x(n - D - 2), named
+p, q, u and v, and mu / 2^F is the fraction by which the result lies beyond
+x(n - D) towards x(n - D - 1). Rounding before the split keeps a fraction
+close to 1 from wrapping mu to zero without moving the taps. Taps of samples
+before sample 0 are zero.
+
+4.3 Farrow interpolator, rotator and lane term
+----------------------------------------------
+
+I and Q are processed alike. The four Lagrange coefficients, scaled by 6 so
+that they are integers, are
+
+    a3 = -p + 3q - 3u + v
+    a2 = 3p - 6q + 3u
+    a1 = -2p - 3q + 6u - v
+    a0 = 6q
+
+and the interpolated value h, which is 6 times the sample value, is formed by
+Horner's rule with rounding after each product:
+
+    h3 = a3
+    h2 = a2 + ((h3 * mu + 2^(F-1)) >> F)
+    h1 = a1 + ((h2 * mu + 2^(F-1)) >> F)
+    h  = a0 + ((h1 * mu + 2^(F-1)) >> F)
+
+Over all inputs, a3 to h1 lie within +-1,722 and h within +-959, so 13-bit
+signed registers suffice. The factor 1/6 is folded into the gain.
+
+The phase accumulator holds phi(n), 32 bits, with phi(n+1) = phi(n) + f mod
+2^32, where f is the frequency word. The top 10 bits P = phi(n) >> 22 address
+a quarter-wave table of 256 entries
+
+    W[i] = floor(2047 * sin(2 * pi * (i + 0.5) / 1024) + 0.5),   i = 0 to 255
+
+from which, with quadrant Z = P >> 8 and index i = P mod 256,
+
+    sine(P) = W[i] for Z = 0, W[255 - i] for Z = 1, -W[i] for Z = 2, -W[255 - i] for Z = 3
+    cosine(P) = sine((P + 256) mod 1024)
+
+The 12-bit unsigned gain g scales both into the rotation coefficient
+
+    cr = (g * cosine(P) + 2^10) >> 11,   ci = (g * sine(P) + 2^10) >> 11
+
+and the lane term is
+
+    T_I = (h_I * cr - h_Q * ci) >> 7,   T_Q = (h_I * ci + h_Q * cr) >> 7
+
+Each term fits 17 bits signed. A lane term of a disabled lane is not summed.
+The output rule is in section 2.2 of the interface document. A gain of
+2^11 / 6, about 341, passes a lane at unity amplitude. The table's half-step
+offset makes phase 0 a rotation by 0.18 degrees (sine(0) = 6), so from a gain
+of 171 upwards ci is not zero at phase 0.
+
+4.4 Phase, gain and enable
+--------------------------
+
+A core reset sets phi, f, g and the enable to zero. A disabled lane holds phi
+and f. An update that selects a lane loads d, r, c, phi, f, g and the enable
+for sample N together (interface document, section 5).
+
+5 Pipeline and latency
+======================
+
+The output latency is fixed: y(n) leaves on the edge 7 cycles after the edge
+that samples x(n). The accumulators run 11 cycles ahead of the port, so each
+word can be fetched in a free slot of its bank before it is needed. The
+read-to-output part, counted from the clock edge at which a macro captures a
+read address, is 17 cycles, within the limit of 18, as the table below shows.
+
+==================================================  ======
+Stage                                               Cycles
+==================================================  ======
+Macro access, read data registered at the macro     1
+Word held until its window is used (worst case)     2
+Tap select                                          1
+Farrow coefficients                                 1
+Three Horner steps, two cycles each                 6
+Complex multiply by the rotation coefficient        2
+Transport to the combiner                           1
+Adder tree and output register                      3
+Total                                               17
+==================================================  ======
+
+At the minimum delay of 16 the newest tap is x(n - 15). When that sample
+opens its word, the word is written in the cycle of count n - 11 and the read
+is issued in the cycle of count n - 10, or n - 9 when the bank is in its write
+slot. The apply strobe leaves the timebase A = 14 cycles before the count N
+and travels down each selected lane beside the data, so each register group
+loads as the first sample of the new setting passes it.

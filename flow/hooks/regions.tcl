@@ -1,0 +1,36 @@
+# ==============================================================================
+# regions.tcl : lane region guides beside each lane's macro pins
+# ==============================================================================
+
+# Each lane's packer, accumulator and read scheduler stay in the half band next
+# to its own macros' pins, which keeps the accumulator-to-address loop short.
+# The Farrow and rotator stages are left free, so the placer draws them east
+# towards the combiner. Other cells may still use the regions.
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+set region_x1 [expr {$row_x1 + 60.0}]
+
+foreach lane {0 1 2 3} {
+    lassign [dict get $lane_band $lane] band_y0 band_y1
+    set box [lmap value [list $core_x0 $band_y0 $region_x1 $band_y1] {expr {round($value * $geo_dbu)}}]
+
+    set region [odb::dbRegion_create $geo_block lane${lane}_region]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region lane${lane}_group]
+
+    set members 0
+    foreach inst [$geo_block getInsts] {
+        set name [$inst getName]
+        if {![regexp "^u_lane${lane}\[./\]" $name]} {
+            continue
+        }
+        if {[regexp {u_farrow|u_rotator} $name] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        $group addInst $inst
+        incr members
+    }
+    puts [format "regions: lane %d %d cells in %.1f %.1f %.1f %.1f" $lane $members \
+        $core_x0 $band_y0 $region_x1 $band_y1]
+}

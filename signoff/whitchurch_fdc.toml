@@ -1,0 +1,37 @@
+# =============================================================================
+# whitchurch_fdc.toml : sign-off configuration of the base revision
+# =============================================================================
+
+include = "signoff/whitchurch_fdc.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/whitchurch_fdc/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/whitchurch_fdc/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/whitchurch_fdc/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
