@@ -70,3 +70,25 @@ set_input_delay  {*}$cfg_reference -max 11.0 $stream_inputs
 set_input_delay  {*}$cfg_reference -min 0.0  $stream_inputs
 set_output_delay {*}$cfg_reference -max 11.0 $stream_outputs
 set_output_delay {*}$cfg_reference -min 0.0  $stream_outputs
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# Both resets are asynchronous inputs that reach only their own synchronizer,
+# which releases them on a clock edge. The bound keeps the assertion timed.
+set_max_delay 7.25 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# clk_core and clk_cfg are asynchronous. Every path between them ends on a
+# level synchronizer's first stage or carries data held still while its
+# qualifier crosses, so each is bounded at one core period of the faster
+# revision and has no hold check.
+set_max_delay 7.25 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_max_delay 7.25 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

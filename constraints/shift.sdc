@@ -59,3 +59,23 @@ set_input_delay  {*}$cfg_reference  -max [expr {0.40 * $shift_period}] $cfg_scan
 set_input_delay  {*}$cfg_reference  -min 0.0                            $cfg_scan_in
 set_output_delay {*}$cfg_reference  -max [expr {0.50 * $shift_period}] $cfg_scan_out
 set_output_delay {*}$cfg_reference  -min 0.0                            $cfg_scan_out
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# In test mode the reset synchronizers are bypassed, so both resets reach
+# their flops' reset pins directly; they stay asynchronous inputs.
+set_max_delay 7.25 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# No chain mixes the domains; what still joins them is held data and the
+# synchronizers' first stages, bounded as in functional mode.
+set_max_delay 7.25 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_max_delay 7.25 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

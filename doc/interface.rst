@@ -312,8 +312,9 @@ READ including a core register while the core      CORE_IN_RESET, no data words
 is in reset, or cut short by a core reset
 READ of a shadow register while an update is in    OK, the held value
 flight
-Skew-buffer read against the bank's write slot     the write takes the slot, and the read issues in
-                                                   the next cycle; the output is not affected
+Skew-buffer read against the bank's write slot,     the write takes the slot, and the read issues in
+or against another read of the same bank at an     the next cycle; the output is not affected
+update
 Apply strobe against a config reset                all or none of each selected lane, as in 5.2
 Apply strobe against a core reset                  the core reset wins; nothing is applied
 Two READs of FLAGS                                 each flag event is returned by exactly one read

@@ -98,8 +98,8 @@ samples) and RMAX = 2^58 - 1 (just under 2^-6 sample per sample). The sums
 are formed at full width before the clamp, so nothing wraps. A clamp of d(n)
 sets the lane's delay flag, and a clamp of r(n) sets its rate flag, when the
 lane is enabled for sample n. A value loaded by an update for N is clamped
-in the same way, and flagged when the newly loaded enable is set. A core reset sets d to 16.0 and r and c to zero. A disabled
-lane holds d and r.
+in the same way, and flagged when the newly loaded enable is set. A core
+reset sets d to 16.0 and r and c to zero.
 
 4.2 Taps and fractional delay
 -----------------------------
@@ -165,16 +165,17 @@ of 171 upwards ci is not zero at phase 0.
 4.4 Phase, gain and enable
 --------------------------
 
-A core reset sets phi, f, g and the enable to zero. A disabled lane holds phi
-and f. An update that selects a lane loads d, r, c, phi, f, g and the enable
+A core reset sets phi, f, g and the enable to zero. Once a disabled lane's
+clock gate has closed, its accumulators hold. Every update that enables a
+lane reloads them, so the held values are never seen at the ports. An update that selects a lane loads d, r, c, phi, f, g and the enable
 for sample N together (interface document, section 5).
 
 5 Pipeline and latency
 ======================
 
 The output latency is fixed: y(n) leaves on the edge 7 cycles after the edge
-that samples x(n). The accumulators run 11 cycles ahead of the port, so each
-word can be fetched in a free slot of its bank before it is needed. The
+that samples x(n). The delay d(n) is ready in the cycle of count n - 11, so
+each word can be fetched in a free slot of its bank before it is needed. The
 read-to-output part, counted from the clock edge at which a macro captures a
 read address, is 17 cycles, within the limit of 18, as the table below shows.
 

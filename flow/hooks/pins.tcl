@@ -12,8 +12,7 @@ set pin_pitch_west  2.52
 set pin_pitch_south 2.88
 
 # Pins in bus order, centred on one coordinate along an edge.
-proc place_pin_line {names layer edge centre pitch} {
-    global die_x1 die_y1
+proc place_pin_line {names layer edge centre pitch die_x1} {
     set first [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]
     set index 0
     foreach name $names {
@@ -44,7 +43,7 @@ proc bus {name width} {
 foreach lane {0 1 2 3} {
     lassign [dict get $lane_band $lane] band_y0 band_y1
     set names [concat [bus s${lane}_axis_tdata 16] [list s${lane}_axis_tvalid]]
-    place_pin_line $names Metal3 west [expr {($band_y0 + $band_y1) / 2.0}] $pin_pitch_west
+    place_pin_line $names Metal3 west [expr {($band_y0 + $band_y1) / 2.0}] $pin_pitch_west $die_x1
 }
 
 # ------------------------------------------------------------------------------
@@ -55,7 +54,7 @@ foreach lane {0 1 2 3} {
 # sit midway along the free part of the column.
 set output_centre [expr {($core_y0 + [lindex $keep_out 1]) / 2.0}]
 place_pin_line [concat [bus m_axis_tdata 24] [list m_axis_tvalid]] Metal3 east \
-    $output_centre $pin_pitch_west
+    $output_centre $pin_pitch_west $die_x1
 
 # ------------------------------------------------------------------------------
 # South: config streams, clocks, resets and scan
@@ -67,7 +66,7 @@ set south_names [concat \
     [list clk_cfg rst_cfg_n clk_core rst_core_n] \
     [list scan_en scan_mode] [bus scan_in 8] [bus scan_out 8]]
 set column_centre [expr {($row_x1 + $core_x1) / 2.0}]
-place_pin_line $south_names Metal2 south $column_centre $pin_pitch_south
+place_pin_line $south_names Metal2 south $column_centre $pin_pitch_south $die_x1
 
 set placed 0
 foreach bterm [$geo_block getBTerms] {
