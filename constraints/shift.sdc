@@ -61,6 +61,26 @@ set_output_delay {*}$cfg_reference  -max [expr {0.50 * $shift_period}] $cfg_scan
 set_output_delay {*}$cfg_reference  -min 0.0                            $cfg_scan_out
 
 # ------------------------------------------------------------------------------
+# Functional ports
+# ------------------------------------------------------------------------------
+
+# Shift blocks every functional input at its flop's scan multiplexer, so these
+# budgets only keep the ports constrained at the shift period.
+set sample_inputs  [get_ports {s0_axis_* s1_axis_* s2_axis_* s3_axis_*}]
+set mapper_outputs [get_ports {m_axis_*}]
+set stream_inputs  [get_ports {cmd_tdata* cmd_tvalid cmd_tlast rsp_tready}]
+set stream_outputs [get_ports {cmd_tready rsp_tdata* rsp_tvalid rsp_tlast}]
+
+set_input_delay  {*}$core_reference -max [expr {0.40 * $shift_period}] $sample_inputs
+set_input_delay  {*}$core_reference -min 0.0                            $sample_inputs
+set_output_delay {*}$core_reference -max [expr {0.50 * $shift_period}] $mapper_outputs
+set_output_delay {*}$core_reference -min 0.0                            $mapper_outputs
+set_input_delay  {*}$cfg_reference  -max [expr {0.40 * $shift_period}] $stream_inputs
+set_input_delay  {*}$cfg_reference  -min 0.0                            $stream_inputs
+set_output_delay {*}$cfg_reference  -max [expr {0.50 * $shift_period}] $stream_outputs
+set_output_delay {*}$cfg_reference  -min 0.0                            $stream_outputs
+
+# ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
 

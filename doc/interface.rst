@@ -121,7 +121,7 @@ Word    Bits        Field
 1       31:0        apply count N, bits 31:0
 2       15:0        apply count N, bits 47:32
 2       19:16       lane mask, bit k selects lane k
-2       31:20       reserved, 0
+2       31:20       reserved, ignored
 ======  ==========  ====================================================
 
 3.2 Malformed packets
@@ -133,7 +133,8 @@ address range that leaves the register map or, for WRITE, holds a read-only
 register, or when TLAST comes before or after the packet's last word. A
 malformed packet changes nothing and gets exactly one response, with status
 ERROR and no data words. After a malformed header the parser discards every
-word up to and including the next word with TLAST high. A packet that is too
+word up to and including the next word with TLAST high; a malformed header
+that carries TLAST ends its packet itself. A packet that is too
 long is answered when its last expected word arrives without TLAST, and the
 rest of it is discarded up to TLAST.
 
@@ -152,7 +153,8 @@ otherwise. TLAST is high on the last word of the response.
 Bits       Field       Value
 =========  ==========  ======================================================
 31:24      marker      0x5A
-23:20      opcode      the command's opcode (0 when the header was malformed)
+23:20      opcode      the command's opcode, or 0 when the header itself was
+                       malformed
 19:16      status      table below
 15:12      count       number of data words that follow
 11:1       reserved    0
@@ -317,7 +319,11 @@ or against another read of the same bank at an     the next cycle; the output is
 update
 Apply strobe against a config reset                all or none of each selected lane, as in 5.2
 Apply strobe against a core reset                  the core reset wins; nothing is applied
-Two READs of FLAGS                                 each flag event is returned by exactly one read
+Two READs of FLAGS                                 each flag event is returned by exactly one read,
+                                                   except that flags in a response cut by a config
+                                                   reset are lost
+ARM accepted while the core's reset is still       OK, and ARM_STATUS then reads aborted
+crossing to the config domain
 =================================================  ==================================================
 
 6 Resets
@@ -335,7 +341,7 @@ Reset              Effect
                    at 0 after release, holds ``m_axis_tvalid`` low and ``m_axis_tdata`` at 0,
                    ignores the sample inputs, clears the flags and UPDATE_OUTCOME, and
                    marks the skew buffers empty so that reads of unwritten samples return 0.
-                   The config domain sees the core in reset (ARM_STATUS bit 3) and aborts
+                   The config domain sees the core in reset (ARM_STATUS reads 3) and aborts
                    a pending update. The shadow registers are kept.
 ``rst_cfg_n``      holds ``cmd_tready`` and ``rsp_tvalid`` low, clears the parser, the
                    response logic and the arm request at once, and clears the shadow

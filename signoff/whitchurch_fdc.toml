@@ -35,3 +35,21 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# -----------------------------------------------------------------------------
+# Ports outside the specification's budgets
+# -----------------------------------------------------------------------------
+
+# In shift the functional ports carry no data; they keep the functional
+# driver and load and a budget of the shift period, like the scan ports.
+[[timing.port]]
+name       = ["s0_axis_*", "s1_axis_*", "s2_axis_*", "s3_axis_*", "m_axis_*", "cmd_*", "rsp_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 50]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
+[[timing.port]]
+name   = ["clk_core", "clk_cfg", "rst_core_n", "rst_cfg_n"]
+driver = "sg13g2_buf_2"

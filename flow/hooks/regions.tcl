@@ -7,12 +7,12 @@
 # The Farrow and rotator stages are left free, so the placer draws them east
 # towards the combiner through the middle of the band. The global placer
 # keeps other cells out of a region, so the strips are sized to their groups
-# (about 55% full) and no larger.
+# (about 50% full) and no larger.
 
 source [file join [file dirname [info script]] geometry.tcl]
 
 set region_x1     [expr {$row_x1 + 60.0}]
-set region_height 110.0
+set region_height 165.0
 
 foreach lane {0 1 2 3} {
     # Lanes 0 and 2 face north from rows A and C, lanes 1 and 3 south from B and D.
