@@ -15,7 +15,7 @@ RTL          := $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS := $(RTL) constraints/func.sdc flow/config.mk
 PLAN_INPUTS  := $(wildcard flow/hooks/*.tcl)
 
-.PHONY: all cases bench function synth floorplan place early check-floorplan ci clean
+.PHONY: all cases bench function formal synth floorplan place early check-floorplan ci clean
 
 all: place check-floorplan early
 
@@ -31,6 +31,15 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# ------------------------------------------------------------------------------
+# Proofs
+# ------------------------------------------------------------------------------
+
+formal:
+	mkdir -p build/formal
+	cd formal/delay_acc && sby -f -d $(CURDIR)/build/formal/delay_acc delay_acc.sby
+	cd formal/apply_compare && sby -f -d $(CURDIR)/build/formal/apply_compare apply_compare.sby
 
 # ------------------------------------------------------------------------------
 # Flow stages
@@ -56,7 +65,7 @@ check-floorplan: place
 	openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl \
 	    | tee build/check_floorplan.log
 
-ci: bench place early check-floorplan
+ci: bench formal place early check-floorplan
 
 clean:
 	rm -rf build/flow build/stamps build/signoff

@@ -1,0 +1,178 @@
+// =============================================================================
+// fdc_rotator.sv : phase accumulator, sine table, gain and complex multiply
+// =============================================================================
+
+module fdc_rotator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        apply,
+  input  logic [31:0] phase_load,
+  input  logic [31:0] frequency_load,
+  input  logic [11:0] gain_load,
+  input  logic [12:0] interp_i,
+  input  logic [12:0] interp_q,
+  output logic [16:0] term_i,
+  output logic [16:0] term_q
+);
+
+  // ---------------------------------------------------------------------------
+  // Phase accumulator
+  // ---------------------------------------------------------------------------
+  logic [31:0] phi;
+  logic [31:0] frequency;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi       <= '0;
+      frequency <= '0;
+    end else if (apply) begin
+      phi       <= phase_load;
+      frequency <= frequency_load;
+    end else begin
+      phi       <= phi + frequency;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gain
+  // ---------------------------------------------------------------------------
+
+  // The gain is first used one stage after the phase. Loading it with apply
+  // would scale sample N-1 by the new gain, so it waits one cycle in
+  // gain_pending.
+  logic [11:0] gain_pending;
+  logic        apply_delayed;
+  logic [11:0] gain;
+
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      gain_pending <= gain_load;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_delayed <= 1'b0;
+      gain          <= '0;
+    end else begin
+      apply_delayed <= apply;
+      if (apply_delayed) begin
+        gain <= gain_pending;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Quarter-wave lookup
+  // ---------------------------------------------------------------------------
+  logic [1:0]  quadrant;
+  logic [7:0]  sine_index;
+  logic [10:0] sine_value;
+  logic [10:0] cosine_value;
+  logic [10:0] sine_magnitude;
+  logic [10:0] cosine_magnitude;
+  logic        sine_negative;
+  logic        cosine_negative;
+
+  // Odd quadrants read W[255 - i] for the sine, and the cosine always reads
+  // the mirrored entry
+  assign quadrant   = phi[31:30];
+  assign sine_index = phi[29:22] ^ {8{quadrant[0]}};
+
+  fdc_sine_table u_sine_table (
+    .index (sine_index),
+    .value (sine_value)
+  );
+
+  fdc_sine_table u_cosine_table (
+    .index (~sine_index),
+    .value (cosine_value)
+  );
+
+  always_ff @(posedge clk) begin
+    sine_magnitude   <= sine_value;
+    cosine_magnitude <= cosine_value;
+    sine_negative    <= quadrant[1];
+    cosine_negative  <= quadrant[1] ^ quadrant[0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gain scaling
+  // ---------------------------------------------------------------------------
+
+  // Scale the magnitude and negate afterwards. A negative value rounds with
+  // 2^10 - 1 instead of 2^10, so that its ties land where (g * -W + 2^10) >> 11
+  // puts them.
+  function automatic logic [11:0] scale(
+    input logic [11:0] gain_value,
+    input logic [10:0] magnitude,
+    input logic        negative
+  );
+    logic [22:0] product;
+    product = 23'(gain_value) * 23'(magnitude) + 23'({~negative, {10{negative}}});
+    return 12'(product >> 11);
+  endfunction
+
+  logic [11:0]        cosine_scaled;
+  logic [11:0]        sine_scaled;
+  logic               cr_negative;
+  logic               ci_negative;
+  logic signed [12:0] cr;
+  logic signed [12:0] ci;
+
+  always_ff @(posedge clk) begin
+    cosine_scaled <= scale(gain, cosine_magnitude, cosine_negative);
+    sine_scaled   <= scale(gain, sine_magnitude, sine_negative);
+    cr_negative   <= cosine_negative;
+    ci_negative   <= sine_negative;
+  end
+
+  always_ff @(posedge clk) begin
+    cr <= cr_negative ? -13'(cosine_scaled) : 13'(cosine_scaled);
+    ci <= ci_negative ? -13'(sine_scaled) : 13'(sine_scaled);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Complex multiply
+  // ---------------------------------------------------------------------------
+
+  // Each coefficient is split as c = 2^7 * high + low, with low unsigned, so
+  // T = h * high + ((h * low) >> 7) exactly. Only bits 18:7 of the low sums
+  // are kept, which leaves one 17-bit add for the second cycle. The low sums
+  // fit 19 bits because h stays within +-959.
+  logic signed [12:0] h_i;
+  logic signed [12:0] h_q;
+  logic signed [5:0]  cr_high;
+  logic signed [5:0]  ci_high;
+  logic signed [7:0]  cr_low;
+  logic signed [7:0]  ci_low;
+  logic signed [18:0] low_i;
+  logic signed [18:0] low_q;
+  logic signed [16:0] term_i_high;
+  logic signed [16:0] term_q_high;
+  logic signed [11:0] term_i_low;
+  logic signed [11:0] term_q_low;
+
+  assign h_i     = interp_i;
+  assign h_q     = interp_q;
+  assign cr_high = cr[12:7];
+  assign ci_high = ci[12:7];
+  assign cr_low  = {1'b0, cr[6:0]};
+  assign ci_low  = {1'b0, ci[6:0]};
+
+  assign low_i = 19'(h_i) * 19'(cr_low) - 19'(h_q) * 19'(ci_low);
+  assign low_q = 19'(h_i) * 19'(ci_low) + 19'(h_q) * 19'(cr_low);
+
+  always_ff @(posedge clk) begin
+    term_i_high <= 17'(h_i) * 17'(cr_high) - 17'(h_q) * 17'(ci_high);
+    term_q_high <= 17'(h_i) * 17'(ci_high) + 17'(h_q) * 17'(cr_high);
+    term_i_low  <= 12'(low_i >>> 7);
+    term_q_low  <= 12'(low_q >>> 7);
+  end
+
+  always_ff @(posedge clk) begin
+    term_i <= term_i_high + 17'(term_i_low);
+    term_q <= term_q_high + 17'(term_q_low);
+  end
+
+endmodule
