@@ -62,8 +62,11 @@ early: place
 	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 check-floorplan: place
-	openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl \
-	    | tee build/check_floorplan.log
+	FDC_CHECK_ODB=$(RESULTS)/2_floorplan.odb FDC_CHECK_STAGE=floorplan FDC_FLOW_CONFIG=flow/config.mk \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > build/check_floorplan.log
+	FDC_CHECK_ODB=$(RESULTS)/3_place.odb FDC_CHECK_STAGE=placed FDC_FLOW_CONFIG=flow/config.mk \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl >> build/check_floorplan.log
+	grep -E '^(PASS|FAIL)' build/check_floorplan.log
 
 ci: bench formal place early check-floorplan
 

@@ -34,7 +34,10 @@ export CORNERS           = slow fast
 export SYNTH_HDL_FRONTEND  = slang
 export SYNTH_HIERARCHICAL  = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA            = 1
+# ABC's area script, mapping against the typical library, rebuilt the
+# accumulators' prefix adders as ripple chains (-6.8 ns placed); the speed
+# script keeps them at 3.2 ns of slack before placement for 6% more cells.
+export ABC_AREA            = 0
 export REMOVE_ABC_BUFFERS  = 1
 export VERILOG_TOP_PARAMS ?= FRAC_BITS 6
 
@@ -48,6 +51,7 @@ export CORE_AREA           = 30 30 2170 1440
 export FDC_UTILIZATION     = 0.52
 export FDC_MARGIN          = 30
 export PRE_FLOORPLAN_TCL   = $(FLOW_HOOKS)/outline.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_HOOKS)/regions.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_HOOKS)/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_HOOKS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl
@@ -60,6 +64,7 @@ export PDN_TCL             = $(FLOW_HOOKS)/pdn.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -77,4 +82,3 @@ export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
 export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS ?= 0
-export POST_MACRO_PLACE_TCL = $(FLOW_HOOKS)/regions.tcl

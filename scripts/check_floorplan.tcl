@@ -309,12 +309,119 @@ set scan_out [llength [lsearch -all -regexp [lmap b [$block getBTerms] {$b getNa
 report scan_ports [expr {$scan_in == 8 && $scan_out == 8}] "$scan_in scan inputs, $scan_out scan outputs"
 
 set plain_flops 0
+set scan_flops 0
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_dfrbpq?_} [[$inst getMaster] getName]]} {
         incr plain_flops
     }
+    if {[regexp {^sg13g2_sdfrbpq?_} [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
 }
 report scan_replacement [expr {$plain_flops == 0}] "$plain_flops flops without a scan input"
+
+# Chains: from each scan input, through buffers, to a scan flop's SCD, and
+# from its Q to the next flop's SCD, until the scan output port.
+proc follow {net} {
+    set found {}
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set next ""
+        foreach iterm $loads {
+            set master [[$iterm getInst] getMaster]
+            if {[string match sg13g2_sdfrbp* [$master getName]] && [[$iterm getMTerm] getName] eq "SCD"} {
+                return [list flop [$iterm getInst]]
+            }
+            if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+                set next [[$iterm getInst] findITerm X]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        if {$next eq ""} {
+            return [list none {}]
+        }
+        set net [$next getNet]
+    }
+    return [list none {}]
+}
+
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set expected_domain {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core 6 clk_cfg 7 clk_cfg}
+set lengths [dict create]
+set chain_faults {}
+set chained 0
+foreach chain {0 1 2 3 4 5 6 7} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    lassign [follow [$bterm getNet]] kind item
+    set length 0
+    set last ""
+    while {$kind eq "flop"} {
+        incr length
+        set domain [clock_port $item]
+        if {$domain ne [dict get $expected_domain $chain]} {
+            lappend chain_faults "chain $chain: [$item getName] on '$domain'"
+        }
+        set last $item
+        lassign [follow [[$item findITerm Q] getNet]] kind item
+        if {$length > $scan_flops} {
+            lappend chain_faults "chain $chain loops"
+            break
+        }
+    }
+    if {$kind ne "port" || $item ne "scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain ends at $kind $item"
+    }
+    if {$last ne "" && [string match *stage1* [$last getName]]} {
+        lappend chain_faults "chain $chain ends on synchronizer stage [$last getName]"
+    }
+    dict set lengths $chain $length
+    incr chained $length
+}
+report chains [expr {[llength $chain_faults] == 0 && $chained == $scan_flops}] \
+    "lengths [dict values $lengths], $chained of $scan_flops flops chained, faults: [expr {[llength $chain_faults] ? [lrange $chain_faults 0 3] : {none}}]"
+
+foreach {domain chains} {clk_core {0 1 2 3 4 5} clk_cfg {6 7}} {
+    set values [lmap chain $chains {dict get $lengths $chain}]
+    set longest  [tcl::mathfunc::max {*}$values]
+    set shortest [tcl::mathfunc::min {*}$values]
+    report balance_$domain [expr {$longest > 0 && $longest <= 1.1 * $shortest}] \
+        "chain lengths $shortest to $longest (within 10%)"
+}
 
 if {$failures} {
     exit 1

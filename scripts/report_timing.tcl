@@ -5,7 +5,8 @@
 # usage: openroad -no_init -exit report_timing.tcl
 #   FDC_TIMING_ODB   database
 #   FDC_TIMING_SDC   constraints to read
-#   FDC_TIMING_SPEF  optional: parasitics per corner as slow=FILE,fast=FILE;
+#   FDC_TIMING_SPEF  optional: parasitics per corner as slow=FILE,fast=FILE,
+#                    or "none" for a synthesized netlist without wires;
 #                    without it, parasitics are estimated from placement
 #   FDC_TIMING_PATHS optional: number of worst endpoints to list (default 40)
 
@@ -23,7 +24,9 @@ read_db  $::env(FDC_TIMING_ODB)
 read_sdc $::env(FDC_TIMING_SDC)
 source   $platform/setRC.tcl
 
-if {[info exists ::env(FDC_TIMING_SPEF)]} {
+if {[info exists ::env(FDC_TIMING_SPEF)] && $::env(FDC_TIMING_SPEF) eq "none"} {
+    puts "parasitics: none"
+} elseif {[info exists ::env(FDC_TIMING_SPEF)]} {
     foreach entry [split $::env(FDC_TIMING_SPEF) ,] {
         lassign [split $entry =] corner file
         read_spef -corner $corner $file

@@ -45,3 +45,23 @@ foreach row [$geo_block getRows] {
     incr cut_rows
 }
 puts "floorplan: keep-out [format {%.2f %.2f %.2f %.2f} {*}$keep_out], $cut_rows rows cut"
+
+# ------------------------------------------------------------------------------
+# Scan replacement
+# ------------------------------------------------------------------------------
+
+# scan_replace fails once the power grid exists, so it runs here. The chains
+# are stitched by location after global placement; until then every scan
+# enable is tied to its port and every scan input is left open.
+set_dft_config -clock_mixing no_mix
+scan_replace
+
+set scan_enable [[$geo_block findBTerm scan_en] getNet]
+set replaced 0
+foreach inst [$geo_block getInsts] {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        [$inst findITerm SCE] connect $scan_enable
+        incr replaced
+    }
+}
+puts "floorplan: $replaced flops replaced by scan flops"
