@@ -65,6 +65,7 @@ export PDN_TCL             = $(FLOW_HOOKS)/pdn.tcl
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/place_repair.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1

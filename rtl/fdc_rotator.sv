@@ -137,21 +137,26 @@ module fdc_rotator (
   // ---------------------------------------------------------------------------
 
   // Each coefficient is split as c = 2^7 * high + low, with low unsigned, so
-  // T = h * high + ((h * low) >> 7) exactly. Only bits 18:7 of the low sums
-  // are kept, which leaves one 17-bit add for the second cycle. The low sums
-  // fit 19 bits because h stays within +-959.
+  // T = h * high + ((h * low) >> 7) exactly. The first cycle registers the
+  // eight products alone and the second forms both sums, because two products
+  // and their difference in one cycle missed 7.5 ns by 2.3 ns once placed.
+  // With h within +-959, the low products fit 18 bits and the high ones 16.
   logic signed [12:0] h_i;
   logic signed [12:0] h_q;
   logic signed [5:0]  cr_high;
   logic signed [5:0]  ci_high;
   logic signed [7:0]  cr_low;
   logic signed [7:0]  ci_low;
+  logic signed [17:0] low_i_r;
+  logic signed [17:0] low_q_i;
+  logic signed [17:0] low_i_i;
+  logic signed [17:0] low_q_r;
+  logic signed [15:0] high_i_r;
+  logic signed [15:0] high_q_i;
+  logic signed [15:0] high_i_i;
+  logic signed [15:0] high_q_r;
   logic signed [18:0] low_i;
   logic signed [18:0] low_q;
-  logic signed [16:0] term_i_high;
-  logic signed [16:0] term_q_high;
-  logic signed [11:0] term_i_low;
-  logic signed [11:0] term_q_low;
 
   assign h_i     = interp_i;
   assign h_q     = interp_q;
@@ -160,19 +165,25 @@ module fdc_rotator (
   assign cr_low  = {1'b0, cr[6:0]};
   assign ci_low  = {1'b0, ci[6:0]};
 
-  assign low_i = 19'(h_i) * 19'(cr_low) - 19'(h_q) * 19'(ci_low);
-  assign low_q = 19'(h_i) * 19'(ci_low) + 19'(h_q) * 19'(cr_low);
-
+  // Products
   always_ff @(posedge clk) begin
-    term_i_high <= 17'(h_i) * 17'(cr_high) - 17'(h_q) * 17'(ci_high);
-    term_q_high <= 17'(h_i) * 17'(ci_high) + 17'(h_q) * 17'(cr_high);
-    term_i_low  <= 12'(low_i >>> 7);
-    term_q_low  <= 12'(low_q >>> 7);
+    low_i_r  <= 18'(h_i) * 18'(cr_low);
+    low_q_i  <= 18'(h_q) * 18'(ci_low);
+    low_i_i  <= 18'(h_i) * 18'(ci_low);
+    low_q_r  <= 18'(h_q) * 18'(cr_low);
+    high_i_r <= 16'(h_i) * 16'(cr_high);
+    high_q_i <= 16'(h_q) * 16'(ci_high);
+    high_i_i <= 16'(h_i) * 16'(ci_high);
+    high_q_r <= 16'(h_q) * 16'(cr_high);
   end
 
+  // Sums
+  assign low_i = 19'(low_i_r) - 19'(low_q_i);
+  assign low_q = 19'(low_i_i) + 19'(low_q_r);
+
   always_ff @(posedge clk) begin
-    term_i <= term_i_high + 17'(term_i_low);
-    term_q <= term_q_high + 17'(term_q_low);
+    term_i <= 17'(high_i_r) - 17'(high_q_i) + 17'(low_i >>> 7);
+    term_q <= 17'(high_i_i) + 17'(high_q_r) + 17'(low_q >>> 7);
   end
 
 endmodule
