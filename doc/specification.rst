@@ -199,3 +199,139 @@ is issued in the cycle of count n - 10, or n - 9 when the bank is in its write
 slot. The apply strobe leaves the timebase A = 14 cycles before the count N
 and travels down each selected lane beside the data, so each register group
 loads as the first sample of the new setting passes it.
+
+6 Resets
+========
+
+The behaviour of each reset alone is given in the interface document,
+section 6. Both resets assert asynchronously and are released by a two-flop
+synchronizer of their own domain, which ``scan_mode`` bypasses. Each must be
+held low for at least 160 ns, the longest of the needs listed below.
+
+==============================================================  ==============  ========
+Need                                                            Cycles          Time
+==============================================================  ==============  ========
+Core: flush the Farrow and rotator stages, which have no        9 core          69.0 ns
+reset, with the lane's gate held open in reset
+Config side sees the core reset through its synchronizer and    3 config        60.0 ns
+aborts a pending update
+Core sees a config reset withdraw the arm request               3 core          23.0 ns
+Config: parser, response and arm request clear at once; the     2 config        40.0 ns
+synchronizer releases on the second edge
+Margin for the slower of the two clocks at either core rate     8 config        160 ns
+==============================================================  ==============  ========
+
+A reset of both domains together is the union of the two. After the release
+of ``rst_core_n`` the first sample is captured at edge 3 (interface document,
+section 2.1), and after the release of ``rst_cfg_n`` the first command word
+can be accepted at edge 3 of ``clk_cfg``.
+
+7 Size
+======
+
+``FRAC_BITS`` is 6, the value within 6 to 10 that comes nearest to the
+planned 32,000 cells. No value reaches it, because the six multipliers of
+each rotator and the Horner steps of each Farrow are well above the unit
+estimates of the plan, so the planned size is corrected here to the measured
+count. The first synthesis gave 73,500 logic cells, without ABC's buffers,
+ties and macros, and 7,598 flops (run record R01). Each step of FRAC_BITS
+moves about 580 cells per lane.
+
+8 Clocks and timing
+===================
+
+The clocks and port budgets are the specification's limits.
+
+=========  ======  =============================  ======================  ==============
+Clock      Mode    Period                         Setup uncertainty       Hold uncertainty
+=========  ======  =============================  ======================  ==============
+clk_core   func    7.5 ns (7.25 ns after ECO)     0.225 ns                0.05 ns
+clk_cfg    func    20 ns                          0.6 ns                  0.05 ns
+both       shift   40 ns                          1.2 ns                  0.05 ns
+=========  ======  =============================  ======================  ==============
+
+Both corners (slow 1.08 V 125 C with maximum RC, fast 1.32 V -40 C with
+minimum RC) carry derates of 5% early and late on cells and nets. Sample
+inputs get 40% of the core period as input delay and the output 50% as
+output delay, and the command and response streams 11 ns each way against
+``clk_cfg``. Port delays count from the mean clock arrival at the registers.
+Every path between the two clocks, and from each reset port, is bounded at
+7.25 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check.
+The design is built for the ECO clock, and the base is closed with 0.25 ns
+of setup margin at 7.5 ns, so that few paths fail at 7.25 ns.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+Starting utilization is the synthesized cell area after scan replacement
+plus the macro area, over the core area less the part of the keep-out inside
+the core, and it is 52%. The die is 3:2 with its long edges north and south
+and a margin of 30 um all round, and the keep-out is a square at the die's
+north-east corner, one fifth of the die's short edge on a side. The outline
+hook solves these for the die height from the netlist each time. From the
+netlist of the first base run (cell area 1,272,700 um2 with scan, macros
+745,400 um2) it gives a die of 2,517.12 x 1,678.32 um, a core of
+2,456.64 x 1,617.84 um and a keep-out of 335.66 um. The outline joins the
+locked limits at RTL freeze.
+
+9.2 Macros and bands
+--------------------
+
+The eight macros stand in four rows flush with the core's west edge. Each row
+holds one lane's even bank west of a 40 um channel and its odd bank east of
+it, which spans 1,608.96 um. Row A (lane 0, MX, pins north) is flush with the
+core's south edge and row D (lane 3, R0, pins south) with its north edge. Rows
+B (lane 1, R0, pins south) and C (lane 2, MX, pins north) stand back to back
+at mid height with a 7.56 um blocked slot between them. Band 1, between rows
+A and B, holds lanes 0 and 1, and band 2, between rows C and D, holds lanes 2
+and 3. The channels carry only repair buffers (soft blockage).
+
+Each lane's packer, accumulator, scheduler and read registers are kept in a
+region 165 um deep along its own macros' pin edge, which keeps the
+accumulator-to-address loop within the row. The Farrow and rotator stages
+are placed freely between the lane's region and the combiner, and the east
+column, about 850 um wide, holds the combiner, the command port and the
+clock roots. The keep-out covers the column's north end.
+
+9.3 Pins
+--------
+
+Sample inputs are on the west edge at the height of their own lane's band,
+the output is on the east edge midway along the column's free part, and the
+config streams, clocks, resets and scan ports are on the south edge under the
+column. Signals are routed on Metal2 to Metal5.
+
+9.4 Power grid
+--------------
+
+Metal1 rails follow the rows. TopMetal1 straps, 3.6 um wide in VDD and VSS
+pairs every 50.4 um, run north to south over the whole core and are the
+block's supply pins. Metal5 straps, 3 um wide every 20 um, run east to west
+over every macro row and join the macros' Metal4 supply pins, with VDDARRAY
+joined to VDD. The rails reach the TopMetal1 straps through stacked vias. No
+row, and so no rail or via below Metal4, enters the keep-out, and nothing is
+drawn on TopMetal2.
+
+9.5 Clock tree
+--------------
+
+The ``clk_core`` tree is built from the south edge up the east column and
+into each band, with clusters of at most eight sinks because of the
+library's fanout limit of 8. The macros' clock pins are on the same tree.
+The ``clk_cfg`` tree reaches the command port and each lane's shadow
+registers.
+
+10 Test
+=======
+
+Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1``), replaced after the
+floorplan and stitched by location after global placement into eight
+chains. Chains 0 to 5 hold ``clk_core`` flops and chains 6 and 7 hold
+``clk_cfg`` flops, so no chain mixes domains, and the lengths within each
+domain differ by one flop (1,064 to 1,065 and 605 to 606 in the first base
+run). No chain ends on a synchronizer's first stage. In ``shift`` both clocks
+run at 25 MHz from their own pins, ``scan_mode`` bypasses the reset
+synchronizers and forces every clock gate open through its test input.
