@@ -200,8 +200,8 @@ class Case:
     def read_flags(self, count):
         self.sync()
         self.wait(count)
-        self.packet([model.command_header(model.OPCODE_READ, model.REGISTER_FLAGS, 1)],
-                    [model.response_header(model.OPCODE_READ, model.STATUS_OK, 1)])
+        self.packet([model.command_header(model.OPCODE_READ, model.REGISTER_FLAGS, 1)], [])
+        self.entry(ENTRY_EXPECT, model.response_header(model.OPCODE_READ, model.STATUS_OK, 1))
         self.flag_reads.append((len(self.script), count))
         self.entry(ENTRY_EXPECT, 1 << 32)
         self.sync()
