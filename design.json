@@ -66,7 +66,8 @@
       "+test=arm",
       "+test=packets",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=traffic"
     ]
   },
   "spec": "doc/specification.rst",

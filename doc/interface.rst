@@ -61,7 +61,8 @@ edge 1 is the first rising edge at which ``rst_core_n`` is sampled high.
   edge n + 11, so the output latency from the sampling edge of x(n) to the
   launching edge of y(n) is exactly 7 cycles.
 * ``m_axis_tvalid`` is low while the core is in reset and up to edge 9, and
-  high from edge 10 onwards in every cycle.
+  high from edge 10 onwards in every cycle. ``m_axis_tdata`` is zero until
+  edge 10.
 
 While the core is in reset, the sample inputs are ignored and
 ``m_axis_tdata`` is zero. The value n is the sample count. It is kept in a
@@ -174,7 +175,8 @@ Code    Name              Meaning
                           or an ARM, is refused, and nothing changed
 ======  ================  ============================================================
 
-``cmd_tready`` is low while a response is waiting for an earlier one, and
+``rsp_tdata`` and ``rsp_tlast`` carry no meaning while ``rsp_tvalid`` is
+low. ``cmd_tready`` is low while a response is waiting for an earlier one, and
 while the config domain is in reset. No command is dropped. A command never
 waits for the core to respond, except that a READ of a core register waits
 for one status snapshot (section 4.3), which takes at most 12 config cycles.
@@ -343,7 +345,8 @@ Reset              Effect
                    marks the skew buffers empty so that reads of unwritten samples return 0.
                    The config domain sees the core in reset (ARM_STATUS reads 3) and aborts
                    a pending update. The shadow registers are kept.
-``rst_cfg_n``      holds ``cmd_tready`` and ``rsp_tvalid`` low, clears the parser, the
+``rst_cfg_n``      holds ``cmd_tready`` and ``rsp_tvalid`` low, returns ARM_STATUS to idle
+                   (an abort recorded before is forgotten), clears the parser, the
                    response logic and the arm request at once, and clears the shadow
                    registers, the apply count and the lane mask in the first config cycle
                    after release. The core keeps running on its active values.
