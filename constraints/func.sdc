@@ -72,6 +72,26 @@ set_output_delay {*}$cfg_reference -max 11.0 $stream_outputs
 set_output_delay {*}$cfg_reference -min 0.0  $stream_outputs
 
 # ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# The chains carry nothing in functional mode, where scan_en holds every flop
+# on its data input; the ports keep the shift mode's share of their clock.
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set cfg_scan_in   [get_ports {scan_in[6] scan_in[7]}]
+set cfg_scan_out  [get_ports {scan_out[6] scan_out[7]}]
+
+set_input_delay  {*}$core_reference -max [expr {0.40 * $core_period}] $core_scan_in
+set_input_delay  {*}$core_reference -min 0.0                           $core_scan_in
+set_output_delay {*}$core_reference -max [expr {0.50 * $core_period}] $core_scan_out
+set_output_delay {*}$core_reference -min 0.0                           $core_scan_out
+set_input_delay  {*}$cfg_reference  -max [expr {0.40 * $cfg_period}]  $cfg_scan_in
+set_input_delay  {*}$cfg_reference  -min 0.0                           $cfg_scan_in
+set_output_delay {*}$cfg_reference  -max [expr {0.50 * $cfg_period}]  $cfg_scan_out
+set_output_delay {*}$cfg_reference  -min 0.0                           $cfg_scan_out
+
+# ------------------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------------------
 

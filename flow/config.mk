@@ -70,6 +70,7 @@ export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN  = 0.25
+export FDC_SETUP_MARGIN    = 0.25
 export HOLD_SLACK_MARGIN   = 0.05
 export TNS_END_PERCENT     = 100
 

@@ -323,33 +323,31 @@ report scan_replacement [expr {$plain_flops == 0}] "$plain_flops flops without a
 # Chains: from each scan input, through buffers, to a scan flop's SCD, and
 # from its Q to the next flop's SCD, until the scan output port.
 proc follow {net} {
-    set found {}
-    for {set depth 0} {$depth < 20} {incr depth} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
+    # Breadth first through buffers, since repair may buffer a scan net and
+    # the flop's functional loads on separate branches.
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set master [[$iterm getInst] getMaster]
+                if {[string match sg13g2_sdfrbp* [$master getName]] && [[$iterm getMTerm] getName] eq "SCD"} {
+                    return [list flop [$iterm getInst]]
+                }
+                if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+                    lappend next [[[$iterm getInst] findITerm X] getNet]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    return [list port [$bterm getName]]
+                }
             }
         }
-        set next ""
-        foreach iterm $loads {
-            set master [[$iterm getInst] getMaster]
-            if {[string match sg13g2_sdfrbp* [$master getName]] && [[$iterm getMTerm] getName] eq "SCD"} {
-                return [list flop [$iterm getInst]]
-            }
-            if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
-                set next [[$iterm getInst] findITerm X]
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                return [list port [$bterm getName]]
-            }
-        }
-        if {$next eq ""} {
-            return [list none {}]
-        }
-        set net [$next getNet]
+        set frontier $next
     }
     return [list none {}]
 }

@@ -40,11 +40,20 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 # Ports outside the specification's budgets
 # -----------------------------------------------------------------------------
 
-# In shift the functional ports carry no data; they keep the functional
-# driver and load and a budget of the shift period, like the scan ports.
+# In shift the functional ports carry no data, and in functional mode the
+# scan ports carry none; each keeps the driver, load and share of its clock
+# that its own mode's entry gives.
 [[timing.port]]
 name       = ["s0_axis_*", "s1_axis_*", "s2_axis_*", "s3_axis_*", "m_axis_*", "cmd_*", "rsp_*"]
 modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 50]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func"]
 input_pct  = [0, 40]
 output_pct = [0, 50]
 driver     = "sg13g2_buf_2"

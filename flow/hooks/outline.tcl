@@ -32,6 +32,11 @@ foreach inst [$block getInsts] {
         incr flop_count
     }
 
+    # Buffers from ABC are removed before the floorplan is sized in use.
+    if {[string match sg13g2_buf_* $name]} {
+        continue
+    }
+
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

@@ -7,7 +7,8 @@
 # margin that the ECO needs, and the cells are legalized again.
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(FDC_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
