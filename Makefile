@@ -15,7 +15,7 @@ RTL          := $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS := $(RTL) constraints/func.sdc flow/config.mk
 PLAN_INPUTS  := $(wildcard flow/hooks/*.tcl)
 
-.PHONY: all cases bench function formal synth floorplan place early check-floorplan ci clean
+.PHONY: all cases bench function formal synth floorplan place early check-floorplan picture ci clean
 
 all: place check-floorplan early
 
@@ -30,7 +30,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # ------------------------------------------------------------------------------
 # Proofs
@@ -68,7 +68,11 @@ check-floorplan: place
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl >> build/check_floorplan.log
 	grep -E '^(PASS|FAIL)' build/check_floorplan.log
 
-ci: bench formal place early check-floorplan
+picture: place
+	QT_QPA_PLATFORM=offscreen FDC_PICTURE_ODB=$(RESULTS)/3_place.odb \
+	    FDC_PICTURE_PNG=$(CURDIR)/build/placed.png openroad -no_init -exit scripts/layout_picture.tcl
+
+ci: function formal place early check-floorplan picture
 
 clean:
 	rm -rf build/flow build/stamps build/signoff

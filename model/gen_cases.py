@@ -391,7 +391,7 @@ def frac_case():
 
 
 def limits_case():
-    case = Case("limits", 5000, 105)
+    case = Case("limits", 6600, 105)
     for k in range(model.LANES):
         case.signal(k, carrier(case.rng, case.length, 120, 10))
 
@@ -421,6 +421,20 @@ def limits_case():
         3: lane(samples("1900"), -(1 << 63), -1000, gain=280, frequency=turns("-0.002")),
     })
     case.read_flags(apply + 300)
+
+    # Rates at the lower limit: lane 0 lands on it with a zero low half and
+    # lane 1 sits just above it with a nonzero low half. Lane 3 falls through
+    # zero, its high half stepping down from 3 without a carry from the low half.
+    rate_floor = -(1 << 58)
+    apply = case.update(case.count, {
+        0: lane(samples("1500"), -model.RATE_MAX + 1, -1, gain=300, frequency=turns("0.001")),
+        1: lane(samples("1200.25"), rate_floor + 0x9E37_79B9, 4096, gain=290, phase=turns("0.4")),
+        3: lane(samples("900.75"), 3 << 32, -(1 << 31), gain=280, frequency=turns("-0.002")),
+    })
+
+    # The second read holds only events of the new setting
+    case.read_flags(apply + 300)
+    case.read_flags(apply + 780)
     case.finish()
     return case
 

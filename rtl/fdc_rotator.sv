@@ -102,34 +102,45 @@ module fdc_rotator (
 
   // Scale the magnitude and negate afterwards. A negative value rounds with
   // 2^10 - 1 instead of 2^10, so that its ties land where (g * -W + 2^10) >> 11
-  // puts them.
-  function automatic logic [11:0] scale(
-    input logic [11:0] gain_value,
-    input logic [10:0] magnitude,
+  // puts them. The 12 x 11 product is split at magnitude bit 6: the first
+  // cycle registers both partial products, and the second adds them with the
+  // rounding constant and negates, because the whole product in one cycle
+  // missed 7.5 ns by 0.7 ns once placed.
+  function automatic logic signed [12:0] finish(
+    input logic [16:0] high_product,
+    input logic [17:0] low_product,
     input logic        negative
   );
     logic [22:0] product;
-    product = 23'(gain_value) * 23'(magnitude) + 23'({~negative, {10{negative}}});
-    return 12'(product >> 11);
+    logic [11:0] scaled;
+    product = (23'(high_product) << 6) + 23'(low_product) + 23'({~negative, {10{negative}}});
+    scaled  = 12'(product >> 11);
+    return negative ? -13'(scaled) : 13'(scaled);
   endfunction
 
-  logic [11:0]        cosine_scaled;
-  logic [11:0]        sine_scaled;
+  logic [16:0]        cosine_high_product;
+  logic [17:0]        cosine_low_product;
+  logic [16:0]        sine_high_product;
+  logic [17:0]        sine_low_product;
   logic               cr_negative;
   logic               ci_negative;
   logic signed [12:0] cr;
   logic signed [12:0] ci;
 
+  // Partial products
   always_ff @(posedge clk) begin
-    cosine_scaled <= scale(gain, cosine_magnitude, cosine_negative);
-    sine_scaled   <= scale(gain, sine_magnitude, sine_negative);
-    cr_negative   <= cosine_negative;
-    ci_negative   <= sine_negative;
+    cosine_high_product <= 17'(gain) * 17'(cosine_magnitude[10:6]);
+    cosine_low_product  <= 18'(gain) * 18'(cosine_magnitude[5:0]);
+    sine_high_product   <= 17'(gain) * 17'(sine_magnitude[10:6]);
+    sine_low_product    <= 18'(gain) * 18'(sine_magnitude[5:0]);
+    cr_negative         <= cosine_negative;
+    ci_negative         <= sine_negative;
   end
 
+  // Rounded, signed coefficients
   always_ff @(posedge clk) begin
-    cr <= cr_negative ? -13'(cosine_scaled) : 13'(cosine_scaled);
-    ci <= ci_negative ? -13'(sine_scaled) : 13'(sine_scaled);
+    cr <= finish(cosine_high_product, cosine_low_product, cr_negative);
+    ci <= finish(sine_high_product, sine_low_product, ci_negative);
   end
 
   // ---------------------------------------------------------------------------
@@ -155,8 +166,6 @@ module fdc_rotator (
   logic signed [15:0] high_q_i;
   logic signed [15:0] high_i_i;
   logic signed [15:0] high_q_r;
-  logic signed [18:0] low_i;
-  logic signed [18:0] low_q;
 
   assign h_i     = interp_i;
   assign h_q     = interp_q;
@@ -177,13 +186,11 @@ module fdc_rotator (
     high_q_r <= 16'(h_q) * 16'(cr_high);
   end
 
-  // Sums
-  assign low_i = 19'(low_i_r) - 19'(low_q_i);
-  assign low_q = 19'(low_i_i) + 19'(low_q_r);
-
+  // One four-operand sum per term, which synthesis builds as a carry-save
+  // tree with a single carry-propagate add: h * c = 2^7 * (h * high) + h * low.
   always_ff @(posedge clk) begin
-    term_i <= 17'(high_i_r) - 17'(high_q_i) + 17'(low_i >>> 7);
-    term_q <= 17'(high_i_i) + 17'(high_q_r) + 17'(low_q >>> 7);
+    term_i <= 17'(((24'(high_i_r) <<< 7) - (24'(high_q_i) <<< 7) + 24'(low_i_r) - 24'(low_q_i)) >>> 7);
+    term_q <= 17'(((24'(high_i_i) <<< 7) + (24'(high_q_r) <<< 7) + 24'(low_i_i) + 24'(low_q_r)) >>> 7);
   end
 
 endmodule

@@ -263,8 +263,49 @@ foreach inst [$block getInsts] {
         lappend macro_faults "$name not flush north"
     }
 }
+# Legal: inside the core, on the placement grid, clear of each other
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend macro_faults "[$inst getName] outside the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        lappend macro_faults "[$inst getName] off the manufacturing grid"
+    }
+    foreach other $boxes {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+            [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            lappend macro_faults "[$inst getName] overlaps another macro"
+        }
+    }
+    lappend boxes $box
+}
 report macros [expr {$macro_count == 8 && [llength $macro_faults] == 0}] \
     "$macro_count macros, faults: [expr {[llength $macro_faults] ? $macro_faults : {none}}]"
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+set open_supplies {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+report supplies [expr {[llength $open_supplies] == 0}] \
+    "[llength $open_supplies] supply pins on no supply net [lrange $open_supplies 0 3]"
 
 # ------------------------------------------------------------------------------
 # Routing layers

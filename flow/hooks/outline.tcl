@@ -19,6 +19,10 @@ set row_height  3.78
 # Cell and macro area
 # ------------------------------------------------------------------------------
 
+# ABC's buffers are removed here rather than later in the floorplan step, so
+# that the area is that of the cells the floorplan keeps.
+remove_buffers
+
 set cell_area  0.0
 set macro_area 0.0
 set flop_count 0
@@ -32,12 +36,19 @@ foreach inst [$block getInsts] {
         incr flop_count
     }
 
-    # Buffers from ABC are removed before the floorplan is sized in use.
-    if {[string match sg13g2_buf_* $name]} {
-        continue
-    }
-
     set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+
+    # The floorplan gives every load of a tie cell a tie cell of its own.
+    if {[regexp {^sg13g2_tie(hi|lo)$} $name -> level]} {
+        set loads 0
+        set output [$inst findITerm [string toupper "L_$level"]]
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set area [expr {$area * max(1, $loads)}]
+    }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } else {

@@ -14,3 +14,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 2
+
+# Buffers added by placement and repair join the supply nets here, so the
+# placed database has no open supply pin.
+global_connect
