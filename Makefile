@@ -68,9 +68,11 @@ check-floorplan: place
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl >> build/check_floorplan.log
 	grep -E '^(PASS|FAIL)' build/check_floorplan.log
 
+# The README's picture, doc/images/placed.png, is a copy of build/placed.png.
 picture: place
-	QT_QPA_PLATFORM=offscreen FDC_PICTURE_ODB=$(RESULTS)/3_place.odb \
-	    FDC_PICTURE_PNG=$(CURDIR)/build/placed.png openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FDC_PICTURE_ODB=$(RESULTS)/3_place.odb FDC_PICTURE_PIXELS=520 \
+	    FDC_PICTURE_PNG=$(CURDIR)/build/placed_full.png openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/placed_full.png -filter Box -resize 560x -colors 12 build/placed.png
 
 ci: function formal place early check-floorplan picture
 
