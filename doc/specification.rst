@@ -234,7 +234,9 @@ planned 32,000 cells. No value reaches it, because the six multipliers of
 each rotator and the Horner steps of each Farrow are well above the unit
 estimates of the plan, so the planned size is corrected here to the measured
 count. The first synthesis gave 73,500 logic cells, without ABC's buffers,
-ties and macros, and 7,598 flops (run record R01). Each step of FRAC_BITS
+ties and macros, and 7,598 flops (run record R01); the netlist of run 10,
+with ABC's speed script and the rebalanced rotator, has 74,706 logic cells
+and 8,094 flops. Each step of FRAC_BITS
 moves about 580 cells per lane.
 
 8 Clocks and timing
@@ -271,10 +273,12 @@ plus the macro area, over the core area less the part of the keep-out inside
 the core, and it is 52%. The die is 3:2 with its long edges north and south
 and a margin of 30 um all round, and the keep-out is a square at the die's
 north-east corner, one fifth of the die's short edge on a side. The outline
-hook solves these for the die height from the netlist each time. From the
-netlist of the first base run (cell area 1,272,700 um2 with scan, macros
-745,400 um2) it gives a die of 2,517.12 x 1,678.32 um, a core of
-2,456.64 x 1,617.84 um and a keep-out of 335.66 um. The outline joins the
+hook solves these for the die height from the netlist each time, counting
+the cells that the floorplan keeps: ABC's buffers removed, one tie cell for
+each tied pin and every flop as its scan twin. From the netlist of run 10
+(cell area 1,268,070 um2 with scan, macros 745,444 um2) it gives a die of
+2,514.24 x 1,674.54 um, a core of 2,453.76 x 1,614.06 um and a keep-out of
+334.91 um, and the floorplan check measures 52.06%. The outline joins the
 locked limits at RTL freeze.
 
 9.2 Macros and bands
@@ -293,7 +297,7 @@ Each lane's packer, accumulator, scheduler and read registers are kept in a
 region 165 um deep along its own macros' pin edge, which keeps the
 accumulator-to-address loop within the row. The Farrow and rotator stages
 are placed freely between the lane's region and the combiner, and the east
-column, about 850 um wide, holds the combiner, the command port and the
+column, about 845 um wide, holds the combiner, the command port and the
 clock roots. The keep-out covers the column's north end.
 
 9.3 Pins
@@ -331,7 +335,6 @@ Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1``), replaced after the
 floorplan and stitched by location after global placement into eight
 chains. Chains 0 to 5 hold ``clk_core`` flops and chains 6 and 7 hold
 ``clk_cfg`` flops, so no chain mixes domains, and the lengths within each
-domain differ by one flop (1,064 to 1,065 and 605 to 606 in the first base
-run). No chain ends on a synchronizer's first stage. In ``shift`` both clocks
+domain differ by one flop (1,147 to 1,148 and 605 to 606 in run 10). No chain ends on a synchronizer's first stage. In ``shift`` both clocks
 run at 25 MHz from their own pins, ``scan_mode`` bypasses the reset
 synchronizers and forces every clock gate open through its test input.
