@@ -85,6 +85,8 @@ The test command, which `.ci/run` calls, is
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the SBY
 proofs, the flow through placement, `signoff run --early` on the placed
 database and the floorplan and scan check, and draws the layout picture.
+From a clean clone with an empty HOME it took 26 minutes on 8 cores at
+commit 769e625 and reproduced run 10's floorplan (52.06%, the same chains).
 Other targets: `make cases` (regenerates `tests/cases/` from the model),
 `make bench`, `make formal`, `make synth`, `make floorplan`, `make place`,
 `make check-floorplan`, `make early`. Flow stages rerun only when the
