@@ -4,7 +4,9 @@
 
 CORES        ?= 8
 CONFIG       := signoff/whitchurch_fdc.toml
-FLOW_DIR     := $(CURDIR)/build/flow
+FLOW_DIR     ?= $(CURDIR)/build/flow
+STAMPS       ?= build/stamps
+export STAMPS
 RESULTS      := $(FLOW_DIR)/results/ihp-sg13g2/whitchurch_fdc/base
 STAGE        := scripts/stage.sh
 FLOW         := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -13,9 +15,17 @@ FLOW         := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 
 RTL          := $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS := $(RTL) constraints/func.sdc flow/config.mk
-PLAN_INPUTS  := $(wildcard flow/hooks/*.tcl)
+PLAN_INPUTS  := $(addprefix flow/hooks/,fastroute.tcl floorplan.tcl geometry.tcl \
+                global_place_post.tcl macros.tcl outline.tcl pdn.tcl pins.tcl \
+                place_repair.tcl read_registers.tcl rebuffer_chains.tcl regions.tcl \
+                resize_pre.tcl scan_stitch.tcl tracks.tcl)
+CTS_INPUTS   := flow/backend.mk flow/hooks/cts_sram_detach.tcl flow/hooks/cts_repair.tcl
+BACKEND      := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_DIR) \
+                FLOW_VARIANT=base NUM_CORES=$(CORES)
 
-.PHONY: all cases bench function formal synth floorplan place early check-floorplan picture ci clean
+.PHONY: all cases bench function formal synth floorplan place cts grt route finish early check-floorplan picture ci clean \
+        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff signoff
 
 all: place check-floorplan early
 
@@ -54,6 +64,18 @@ floorplan: synth
 place: floorplan
 	$(STAGE) place floorplan "" "$(RESULTS)/3_*" $(FLOW) place
 
+cts: place
+	$(STAGE) cts place "$(CTS_INPUTS)" "$(RESULTS)/4_*" $(BACKEND) cts
+
+grt: cts
+	$(STAGE) grt cts "" "$(RESULTS)/5_1_*" $(BACKEND) grt
+
+route: grt
+	$(STAGE) route grt "" "$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*" $(BACKEND) route
+
+finish: route
+	$(STAGE) finish route "" "$(RESULTS)/6_*" $(BACKEND) finish
+
 # ------------------------------------------------------------------------------
 # Checks of the placed design
 # ------------------------------------------------------------------------------
@@ -74,7 +96,72 @@ picture: place
 	    FDC_PICTURE_PNG=$(CURDIR)/build/placed_full.png openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/placed_full.png -filter Box -resize 560x -colors 12 build/placed.png
 
-ci: function formal place early check-floorplan picture
+# ------------------------------------------------------------------------------
+# Checks of the final layout
+# ------------------------------------------------------------------------------
+
+check-routed: finish
+	FDC_CHECK_ODB=$(RESULTS)/6_final.odb FDC_CHECK_STAGE=routed FDC_FLOW_CONFIG=flow/config.mk \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > build/check_routed.log
+	grep -E '^(PASS|FAIL)' build/check_routed.log
+
+scan-flush: finish
+	python3 scripts/scan_flush.py $(RESULTS)/6_final.v build/checks/scan_flush
+
+scan-flush-placed: place
+	python3 scripts/scan_flush.py $(RESULTS)/3_place.odb build/checks/scan_flush_placed
+
+four-state:
+	scripts/four_state.sh --work build/checks/four_state_rtl
+
+four-state-netlist: finish
+	scripts/four_state.sh --netlist $(RESULTS)/6_final.v --work build/checks/four_state
+
+topmetal2: finish
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds
+
+# The IR-drop feed points follow the routed outline; the file is committed.
+feed-points: finish
+	FDC_FEED_ODB=$(RESULTS)/6_final.odb FDC_FEED_TOML=signoff/feed_points.toml \
+	    openroad -no_init -exit -threads 1 scripts/feed_points.tcl
+
+layout-checks: check-routed scan-flush four-state four-state-netlist topmetal2
+
+# Each own check must fail, with status 1, on a defect made for it.
+checks-fail: place
+	for defect in cut swap invert; do \
+	    python3 scripts/scan_flush.py --defect $$defect $(RESULTS)/3_place.odb build/checks/defect_$$defect; \
+	    test $$? -eq 1 || exit 1; \
+	done
+	scripts/four_state.sh --work build/checks/four_state_defect --defect; test $$? -eq 1
+	$(PYTHON_EXE) scripts/check_topmetal2.py --defect build/checks/topmetal2/defect.gds; test $$? -eq 1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+handoff: finish
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	    FDC_HANDOFF_ODB=$(RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner FDC_HANDOFF_DIR=$(HANDOFF) \
+	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(HANDOFF)/$$corner.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/whitchurch_fdc.gds
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff: finish feed-points
+	$(MAKE) --no-print-directory -k layout-checks; \
+	    checks=$$?; \
+	    signoff run $(CONFIG) --out build/signoff/whitchurch_fdc; \
+	    verdict=$$?; \
+	    test $$checks -eq 0 && test $$verdict -eq 0
+
+ci: function formal place early check-floorplan scan-flush-placed four-state picture
 
 clean:
 	rm -rf build/flow build/stamps build/signoff

@@ -293,9 +293,14 @@ at mid height with a 7.56 um blocked slot between them. Band 1, between rows
 A and B, holds lanes 0 and 1, and band 2, between rows C and D, holds lanes 2
 and 3. The channels carry only repair buffers (soft blockage).
 
-Each lane's packer, accumulator, scheduler and read registers are kept in a
-region 165 um deep along its own macros' pin edge, which keeps the
-accumulator-to-address loop within the row. The Farrow and rotator stages
+Each lane's packer, accumulator, scheduler and read registers are guided
+into a region 165 um deep along its own macros' pin edge, which keeps the
+accumulator-to-address loop within the row. The regions bind global
+placement only and are lifted before legalization, so that clock and repair
+buffers inside them do not push cells out. Each SRAM's 64 read data
+registers, with their hold multiplexers, are placed under their own data-out
+pins just beyond the halo, so that only a short wire follows the SRAM's
+clock-to-output delay (5.5 ns at the slow corner). The Farrow and rotator stages
 are placed freely between the lane's region and the combiner, and the east
 column, about 845 um wide, holds the combiner, the command port and the
 clock roots. The keep-out covers the column's north end.
@@ -318,6 +323,13 @@ over every macro row and join the macros' Metal4 supply pins, with VDDARRAY
 joined to VDD. The rails reach the TopMetal1 straps through stacked vias. No
 row, and so no rail or via below Metal4, enters the keep-out, and nothing is
 drawn on TopMetal2.
+
+Static IR drop is computed with the chip's TopMetal2 grid taken as straps
+running east to west, VDD and VSS alternating every 50.4 um, so that each
+net has a strap every 100.8 um. Every crossing of such a strap with a
+TopMetal1 strap of the same net is a feed point (768 for VDD and 784 for VSS
+on the present outline), written into the sign-off settings by
+``scripts/feed_points.tcl``.
 
 9.5 Clock tree
 --------------

@@ -64,7 +64,8 @@ export PDN_TCL             = $(FLOW_HOOKS)/pdn.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_HOOKS)/global_place_post.tcl
+export PRE_RESIZE_TCL        = $(FLOW_HOOKS)/resize_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_HOOKS)/place_repair.tcl
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
@@ -75,12 +76,11 @@ export HOLD_SLACK_MARGIN   = 0.05
 export TNS_END_PERCENT     = 100
 
 # ------------------------------------------------------------------------------
-# Clock tree and routing
+# Routing layers
 # ------------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE    = 8
-export CTS_BUF_DISTANCE    = 100
+# The placer's routability model reads these too; the clock tree, routing
+# and finishing settings are in backend.mk.
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
-export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS ?= 0

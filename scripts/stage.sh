@@ -17,7 +17,7 @@ inputs=$3
 outputs=$4
 shift 4
 
-stamps=build/stamps
+stamps=${STAMPS:-build/stamps}
 mkdir -p "$stamps"
 
 hash=$( { for file in $inputs; do
@@ -38,6 +38,9 @@ if [ -f "$stamps/$name.sha" ] && [ "$(cat "$stamps/$name.sha")" = "$hash" ]; the
     fi
 fi
 
+# The flow's own makefile goes by dates, so a stale stage's results are
+# removed to make it run again.
 rm -f "$stamps/$name.sha"
+rm -f $outputs
 "$@"
 echo "$hash" > "$stamps/$name.sha"

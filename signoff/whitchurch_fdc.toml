@@ -2,14 +2,17 @@
 # whitchurch_fdc.toml : sign-off configuration of the base revision
 # =============================================================================
 
-include = "signoff/whitchurch_fdc.limits.toml"
+include = ["signoff/whitchurch_fdc.limits.toml", "signoff/feed_points.toml"]
 design  = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/whitchurch_fdc/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/whitchurch_fdc/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/whitchurch_fdc/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/whitchurch_fdc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
