@@ -8,8 +8,8 @@ module fdc_farrow #(
   input  logic                 clk,
   input  logic [63:0]          taps,
   input  logic [FRAC_BITS-1:0] mu,
-  output logic [12:0]          interp_i,
-  output logic [12:0]          interp_q
+  output logic [1:0][12:0]     interp_i,
+  output logic [1:0][12:0]     interp_q
 );
 
   // a3 to h1 stay within +-1722 and h within +-959 for every input, so 12 bits
@@ -65,7 +65,7 @@ module fdc_farrow #(
   // ---------------------------------------------------------------------------
   // I and Q components
   // ---------------------------------------------------------------------------
-  logic signed [WIDTH-1:0] h [2];
+  logic signed [WIDTH-1:0] h [2][2];
 
   for (genvar c = 0; c < 2; c++) begin : component
     logic signed [WIDTH-1:0] p;
@@ -82,6 +82,7 @@ module fdc_farrow #(
     logic signed [WIDTH-1:0] h1;
     logic [WIDTH:0]          product1;
     logic signed [WIDTH-1:0] a0;
+    logic signed [WIDTH-1:0] h_next;
 
     // Taps
     assign p = WIDTH'(signed'(taps[8*c      +: 8]));
@@ -126,11 +127,28 @@ module fdc_farrow #(
 
     always_ff @(posedge clk) begin
       product1 <= horner_product(h1, mu_stage[5]);
-      h[c]     <= horner_sum(a0, product1);
+    end
+
+    assign h_next = horner_sum(a0, product1);
+
+    // Two copies of h, one for the rotator's cosine products and one for its
+    // sine products, halve each bit's fan-out and let each copy sit by its
+    // products. keep stops synthesis from merging them.
+    for (genvar k = 0; k < 2; k++) begin : copy
+      logic signed [WIDTH-1:0] h_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        h_copy <= h_next;
+      end
+
+      assign h[c][k] = h_copy;
     end
   end
 
-  assign interp_i = 13'(h[0]);
-  assign interp_q = 13'(h[1]);
+  for (genvar k = 0; k < 2; k++) begin : output_copy
+    assign interp_i[k] = 13'(h[0][k]);
+    assign interp_q[k] = 13'(h[1][k]);
+  end
 
 endmodule

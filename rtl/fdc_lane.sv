@@ -146,8 +146,8 @@ module fdc_lane #(
   logic                 rate_clamped;
   logic [63:0]          taps;
   logic [FRAC_BITS-1:0] mu;
-  logic [12:0]          interp_i;
-  logic [12:0]          interp_q;
+  logic [1:0][12:0]     interp_i;
+  logic [1:0][12:0]     interp_q;
 
   fdc_delay_acc u_accumulator (
     .clk              (clk_accumulator),

@@ -3,16 +3,16 @@
 // =============================================================================
 
 module fdc_rotator (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        apply,
-  input  logic [31:0] phase_load,
-  input  logic [31:0] frequency_load,
-  input  logic [11:0] gain_load,
-  input  logic [12:0] interp_i,
-  input  logic [12:0] interp_q,
-  output logic [16:0] term_i,
-  output logic [16:0] term_q
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             apply,
+  input  logic [31:0]      phase_load,
+  input  logic [31:0]      frequency_load,
+  input  logic [11:0]      gain_load,
+  input  logic [1:0][12:0] interp_i,
+  input  logic [1:0][12:0] interp_q,
+  output logic [16:0]      term_i,
+  output logic [16:0]      term_q
 );
 
   // ---------------------------------------------------------------------------
@@ -124,8 +124,10 @@ module fdc_rotator (
   logic [17:0]        sine_low_product;
   logic               cr_negative;
   logic               ci_negative;
-  logic signed [12:0] cr;
-  logic signed [12:0] ci;
+  logic signed [12:0] cr_next;
+  logic signed [12:0] ci_next;
+  logic signed [12:0] cr [2];
+  logic signed [12:0] ci [2];
 
   // Partial products
   always_ff @(posedge clk) begin
@@ -138,9 +140,24 @@ module fdc_rotator (
   end
 
   // Rounded, signed coefficients
-  always_ff @(posedge clk) begin
-    cr <= finish(cosine_high_product, cosine_low_product, cr_negative);
-    ci <= finish(sine_high_product, sine_low_product, ci_negative);
+  assign cr_next = finish(cosine_high_product, cosine_low_product, cr_negative);
+  assign ci_next = finish(sine_high_product, sine_low_product, ci_negative);
+
+  // Two copies of each coefficient, one for the I products and one for the Q
+  // products, halve each bit's fan-out and let each copy sit by its products.
+  // keep stops synthesis from merging them.
+  for (genvar k = 0; k < 2; k++) begin : coefficient_copy
+    logic signed [12:0] cr_copy;
+    logic signed [12:0] ci_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      cr_copy <= cr_next;
+      ci_copy <= ci_next;
+    end
+
+    assign cr[k] = cr_copy;
+    assign ci[k] = ci_copy;
   end
 
   // ---------------------------------------------------------------------------
@@ -152,12 +169,16 @@ module fdc_rotator (
   // eight products alone and the second forms both sums, because two products
   // and their difference in one cycle missed 7.5 ns by 2.3 ns once placed.
   // With h within +-959, the low products fit 18 bits and the high ones 16.
-  logic signed [12:0] h_i;
-  logic signed [12:0] h_q;
-  logic signed [5:0]  cr_high;
-  logic signed [5:0]  ci_high;
-  logic signed [7:0]  cr_low;
-  logic signed [7:0]  ci_low;
+  // Each product takes its own copy of both operands: the interpolated value's
+  // copy by coefficient and the coefficient's copy by component.
+  logic signed [12:0] h_i_cosine;
+  logic signed [12:0] h_i_sine;
+  logic signed [12:0] h_q_cosine;
+  logic signed [12:0] h_q_sine;
+  logic signed [5:0]  cr_high [2];
+  logic signed [5:0]  ci_high [2];
+  logic signed [7:0]  cr_low  [2];
+  logic signed [7:0]  ci_low  [2];
   logic signed [17:0] low_i_r;
   logic signed [17:0] low_q_i;
   logic signed [17:0] low_i_i;
@@ -167,23 +188,28 @@ module fdc_rotator (
   logic signed [15:0] high_i_i;
   logic signed [15:0] high_q_r;
 
-  assign h_i     = interp_i;
-  assign h_q     = interp_q;
-  assign cr_high = cr[12:7];
-  assign ci_high = ci[12:7];
-  assign cr_low  = {1'b0, cr[6:0]};
-  assign ci_low  = {1'b0, ci[6:0]};
+  assign h_i_cosine = interp_i[0];
+  assign h_i_sine   = interp_i[1];
+  assign h_q_cosine = interp_q[0];
+  assign h_q_sine   = interp_q[1];
+
+  for (genvar k = 0; k < 2; k++) begin : coefficient_split
+    assign cr_high[k] = cr[k][12:7];
+    assign ci_high[k] = ci[k][12:7];
+    assign cr_low[k]  = {1'b0, cr[k][6:0]};
+    assign ci_low[k]  = {1'b0, ci[k][6:0]};
+  end
 
   // Products
   always_ff @(posedge clk) begin
-    low_i_r  <= 18'(h_i) * 18'(cr_low);
-    low_q_i  <= 18'(h_q) * 18'(ci_low);
-    low_i_i  <= 18'(h_i) * 18'(ci_low);
-    low_q_r  <= 18'(h_q) * 18'(cr_low);
-    high_i_r <= 16'(h_i) * 16'(cr_high);
-    high_q_i <= 16'(h_q) * 16'(ci_high);
-    high_i_i <= 16'(h_i) * 16'(ci_high);
-    high_q_r <= 16'(h_q) * 16'(cr_high);
+    low_i_r  <= 18'(h_i_cosine) * 18'(cr_low[0]);
+    low_q_i  <= 18'(h_q_sine)   * 18'(ci_low[1]);
+    low_i_i  <= 18'(h_i_sine)   * 18'(ci_low[0]);
+    low_q_r  <= 18'(h_q_cosine) * 18'(cr_low[1]);
+    high_i_r <= 16'(h_i_cosine) * 16'(cr_high[0]);
+    high_q_i <= 16'(h_q_sine)   * 16'(ci_high[1]);
+    high_i_i <= 16'(h_i_sine)   * 16'(ci_high[0]);
+    high_q_r <= 16'(h_q_cosine) * 16'(cr_high[1]);
   end
 
   // One four-operand sum per term, which synthesis builds as a carry-save

@@ -29,7 +29,7 @@ foreach layer_name {Metal1 Metal2 Metal3} {
 set cut_rows 0
 foreach row [$geo_block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [lindex $keep_dbu 1] || [$box xMax] <= [lindex $keep_dbu 0]} {
+    if {[$box yMax] < [lindex $keep_dbu 1] || [$box xMax] <= [lindex $keep_dbu 0]} {
         continue
     }
     set site       [$row getSite]
