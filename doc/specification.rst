@@ -336,9 +336,27 @@ on the present outline), written into the sign-off settings by
 
 The ``clk_core`` tree is built from the south edge up the east column and
 into each band, with clusters of at most eight sinks because of the
-library's fanout limit of 8. The macros' clock pins are on the same tree.
-The ``clk_cfg`` tree reaches the command port and each lane's shadow
-registers.
+library's fanout limit of 8. Each lane's two clock gates (accumulator and
+path) and the timebase's gates are fed from the root, and their gated nets
+get trees of their own. The ``clk_cfg`` tree reaches the command port and
+each lane's shadow registers through their word gates.
+
+The SRAM clock pins are taken off the clock net before the tree is built
+and each is joined afterwards to the nearest leaf of the ungated register
+tree that has a free load (a leaf over 100 um away drives a buffer of its
+own at the pin). The tree builder would otherwise give the SRAMs a tree of
+their own, balanced by delay buffers against the latest register branch,
+which clocked them 0.85 ns after the registers around them in run 11. No
+useful skew is applied. With the SRAM clocked with its neighbours and the
+read registers at its pins, the read path (5.5 ns from clock to data out at
+the slow corner) kept 0.61 ns of slack and the address and control inputs
+2.1 ns before repair in run 12, so neither side needs time from the other.
+
+After the tree the constraints are read again, so that the port budgets
+count from the registers' mean clock arrival, and setup and hold are
+repaired at the slow and fast corners together, the SRAMs' data inputs
+included (620 hold buffers in run 12). The flow leaves ``scan_en`` free from
+this point so that the shift paths get hold repair as well.
 
 10 Test
 =======
