@@ -25,7 +25,7 @@ BACKEND      := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
                 FLOW_VARIANT=base NUM_CORES=$(CORES)
 
 .PHONY: all cases bench function formal synth floorplan place cts grt route finish early check-floorplan picture ci clean \
-        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff signoff
+        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff signoff picture-routed
 
 all: place check-floorplan early
 
@@ -55,26 +55,29 @@ formal:
 # Flow stages
 # ------------------------------------------------------------------------------
 
+# Each stage after synthesis calls the flow's do- target, which skips the
+# flow's own date checks: the stage runner alone decides what is stale.
 synth:
 	$(STAGE) synth "" "$(SYNTH_INPUTS)" "$(RESULTS)/1_*" $(FLOW) synth
 
 floorplan: synth
-	$(STAGE) floorplan synth "$(PLAN_INPUTS)" "$(RESULTS)/2_*" $(FLOW) floorplan
+	$(STAGE) floorplan synth "$(PLAN_INPUTS)" "$(RESULTS)/2_*" $(FLOW) do-floorplan
 
 place: floorplan
-	$(STAGE) place floorplan "" "$(RESULTS)/3_*" $(FLOW) place
+	$(STAGE) place floorplan "" "$(RESULTS)/3_*" $(FLOW) do-place
 
 cts: place
-	$(STAGE) cts place "$(CTS_INPUTS)" "$(RESULTS)/4_*" $(BACKEND) cts
+	$(STAGE) cts place "$(CTS_INPUTS)" "$(RESULTS)/4_*" $(BACKEND) do-cts
 
 grt: cts
-	$(STAGE) grt cts "" "$(RESULTS)/5_1_*" $(BACKEND) grt
+	$(STAGE) grt cts "" "$(RESULTS)/5_1_*" $(BACKEND) do-grt
 
 route: grt
-	$(STAGE) route grt "" "$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*" $(BACKEND) route
+	$(STAGE) route grt "" "$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*" $(BACKEND) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish: route
-	$(STAGE) finish route "" "$(RESULTS)/6_*" $(BACKEND) finish
+	$(STAGE) finish route "" "$(RESULTS)/6_*" $(BACKEND) do-finish do-gds
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
@@ -160,6 +163,13 @@ signoff: finish feed-points
 	    signoff run $(CONFIG) --out build/signoff/whitchurch_fdc; \
 	    verdict=$$?; \
 	    test $$checks -eq 0 && test $$verdict -eq 0
+
+# The README's picture of the routed design, doc/images/routed.png, is a copy
+# of build/routed.png.
+picture-routed: finish
+	QT_QPA_PLATFORM=offscreen FDC_PICTURE_ODB=$(RESULTS)/6_final.odb FDC_PICTURE_PIXELS=520 FDC_PICTURE_ROUTING=1 \
+	    FDC_PICTURE_PNG=$(CURDIR)/build/routed_full.png openroad -no_init -exit scripts/layout_picture.tcl
+	convert build/routed_full.png -filter Box -resize 560x -colors 12 build/routed.png
 
 ci: function formal place early check-floorplan scan-flush-placed four-state picture
 

@@ -4,6 +4,7 @@
 
 # usage: openroad -no_init -exit layout_picture.tcl
 #   FDC_PICTURE_ODB, FDC_PICTURE_PNG, optional FDC_PICTURE_PIXELS (image height)
+#   and FDC_PICTURE_ROUTING=1 to draw the signal wires
 
 read_db $::env(FDC_PICTURE_ODB)
 
@@ -25,6 +26,8 @@ gui::show {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    if {![info exists ::env(FDC_PICTURE_ROUTING)]} {
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+    }
     save_image -resolution $::picture_resolution $::env(FDC_PICTURE_PNG)
 } false
