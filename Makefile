@@ -107,6 +107,8 @@ check-routed: finish
 	FDC_CHECK_ODB=$(RESULTS)/6_final.odb FDC_CHECK_STAGE=routed FDC_FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > build/check_routed.log
 	grep -E '^(PASS|FAIL)' build/check_routed.log
+	! grep -q '^FAIL' build/check_routed.log
+	$(PYTHON_EXE) scripts/check_keepout.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 
 scan-flush: finish
 	python3 scripts/scan_flush.py $(RESULTS)/6_final.v build/checks/scan_flush
@@ -138,6 +140,8 @@ checks-fail: place
 	done
 	scripts/four_state.sh --work build/checks/four_state_defect --defect; test $$? -eq 1
 	$(PYTHON_EXE) scripts/check_topmetal2.py --defect build/checks/topmetal2/defect.gds; test $$? -eq 1
+	$(PYTHON_EXE) scripts/check_keepout.py --defect build/checks/keepout/defect.gds build/checks/keepout/defect.def; \
+	    test $$? -eq 1
 
 # ------------------------------------------------------------------------------
 # Hand-off views

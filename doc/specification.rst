@@ -234,10 +234,10 @@ planned 32,000 cells. No value reaches it, because the six multipliers of
 each rotator and the Horner steps of each Farrow are well above the unit
 estimates of the plan, so the planned size is corrected here to the measured
 count. The first synthesis gave 73,500 logic cells, without ABC's buffers,
-ties and macros, and 7,598 flops (run record R01); the netlist of run 10,
-with ABC's speed script and the rebalanced rotator, has 74,706 logic cells
-and 8,094 flops. Each step of FRAC_BITS
-moves about 580 cells per lane.
+ties and macros, and 7,598 flops (run record R01). The frozen netlist (run
+13), with ABC's speed script, the rebalanced rotator and the duplicated
+Farrow and coefficient registers, has 74,950 logic cells and 8,294 flops.
+Each step of FRAC_BITS moves about 580 cells per lane.
 
 8 Clocks and timing
 ===================
@@ -275,11 +275,11 @@ and a margin of 30 um all round, and the keep-out is a square at the die's
 north-east corner, one fifth of the die's short edge on a side. The outline
 hook solves these for the die height from the netlist each time, counting
 the cells that the floorplan keeps: ABC's buffers removed, one tie cell for
-each tied pin and every flop as its scan twin. From the netlist of run 10
-(cell area 1,268,070 um2 with scan, macros 745,444 um2) it gives a die of
-2,514.24 x 1,674.54 um, a core of 2,453.76 x 1,614.06 um and a keep-out of
-334.91 um, and the floorplan check measures 52.06%. The outline joins the
-locked limits at RTL freeze.
+each tied pin and every flop as its scan twin. From the netlist of run 13
+(cell area 1,282,623 um2 with scan, macros 745,444 um2) it gives a die of
+2,523.36 x 1,682.10 um, a core of 2,462.88 x 1,621.62 um and a keep-out of
+336.42 um, and the floorplan check measures 52.00%. These are the frozen
+outline's figures.
 
 9.2 Macros and bands
 --------------------
@@ -327,7 +327,7 @@ drawn on TopMetal2.
 Static IR drop is computed with the chip's TopMetal2 grid taken as straps
 running east to west, VDD and VSS alternating every 50.4 um, so that each
 net has a strap every 100.8 um. Every crossing of such a strap with a
-TopMetal1 strap of the same net is a feed point (768 for VDD and 784 for VSS
+TopMetal1 strap of the same net is a feed point (784 for each of VDD and VSS
 on the present outline), written into the sign-off settings by
 ``scripts/feed_points.tcl``.
 
@@ -349,13 +349,13 @@ their own, balanced by delay buffers against the latest register branch,
 which clocked them 0.85 ns after the registers around them in run 11. No
 useful skew is applied. With the SRAM clocked with its neighbours and the
 read registers at its pins, the read path (5.5 ns from clock to data out at
-the slow corner) kept 0.61 ns of slack and the address and control inputs
-2.1 ns before repair in run 12, so neither side needs time from the other.
+the slow corner) kept 0.97 ns of slack and the address and control inputs
+3.2 ns before repair in run 13, so neither side needs time from the other.
 
 After the tree the constraints are read again, so that the port budgets
 count from the registers' mean clock arrival, and setup and hold are
 repaired at the slow and fast corners together, the SRAMs' data inputs
-included (620 hold buffers in run 12). The flow leaves ``scan_en`` free from
+included (733 hold buffers in run 13). The flow leaves ``scan_en`` free from
 this point so that the shift paths get hold repair as well.
 
 10 Test
@@ -365,6 +365,15 @@ Every flop is a mux-D scan flop (``sg13g2_sdfrbpq_1``), replaced after the
 floorplan and stitched by location after global placement into eight
 chains. Chains 0 to 5 hold ``clk_core`` flops and chains 6 and 7 hold
 ``clk_cfg`` flops, so no chain mixes domains, and the lengths within each
-domain differ by one flop (1,147 to 1,148 and 605 to 606 in run 10). No chain ends on a synchronizer's first stage. In ``shift`` both clocks
+domain differ by one flop (1,180 to 1,181 and 605 to 606 in run 13). No chain ends on a synchronizer's first stage. In ``shift`` both clocks
 run at 25 MHz from their own pins, ``scan_mode`` bypasses the reset
 synchronizers and forces every clock gate open through its test input.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit d0e974b, which duplicated the Farrow output and
+rotator coefficient registers. The base layout and every later result are
+built from it, and the 137.9 MHz revision changes it only by timing ECO on
+the routed base database. A later RTL change needs a reason from a report, a
+review row or a failing test, and is recorded in the run records.

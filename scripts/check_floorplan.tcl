@@ -171,8 +171,10 @@ foreach net [$block getNets] {
             }
         }
     }
+    # Routed signal wires are judged on the GDS by check_keepout.py, since
+    # a wire's shapes cannot be read from Tcl.
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$wire ne "NULL" && $stage ne "routed"} {
         foreach shape [$wire getShapes] {
             set layer [$shape getTechLayer]
             if {$layer eq "NULL" || ![regexp {^(Metal[123])$} [$layer getName]]} {
@@ -184,7 +186,12 @@ foreach net [$block getNets] {
         }
     }
 }
-report keep_out_metal [expr {$low_shapes == 0}] "$low_shapes shapes on Metal1 to Metal3 in the keep-out"
+if {$stage eq "routed"} {
+    set where "special wires; signal wires are read from the GDS by check_keepout.py"
+} else {
+    set where "special and signal wires"
+}
+report keep_out_metal [expr {$low_shapes == 0}] "$low_shapes shapes on Metal1 to Metal3 in the keep-out ($where)"
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -320,8 +327,9 @@ set high_signal 0
 set top2_shapes 0
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
+    # Routed signal layers are the sign-off routing check's (top_layer).
     set wire [$net getWire]
-    if {$wire ne "NULL" && !$supply} {
+    if {$wire ne "NULL" && !$supply && $stage ne "routed"} {
         foreach shape [$wire getShapes] {
             set layer [$shape getTechLayer]
             if {$layer ne "NULL" && [regexp {^TopMetal} [$layer getName]]} {
@@ -338,7 +346,11 @@ foreach net [$block getNets] {
         }
     }
 }
-report signal_layers [expr {$high_signal == 0}] "$high_signal signal shapes above Metal5"
+if {$stage ne "routed"} {
+    report signal_layers [expr {$high_signal == 0}] "$high_signal signal shapes above Metal5"
+} else {
+    puts "NOTE signal_layers: not read on a routed database; the sign-off routing check holds the top layer"
+}
 report topmetal2 [expr {$top2_shapes == 0}] "$top2_shapes supply shapes on TopMetal2"
 
 # ------------------------------------------------------------------------------
