@@ -76,8 +76,16 @@ route: grt
 	$(STAGE) route grt "" "$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*" $(BACKEND) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The finish stage repairs slew, load and timing on the extracted wires of
+# the routed database (flow/hooks/post_route_repair.tcl) before the final
+# report and the GDS.
 finish: route
-	$(STAGE) finish route "" "$(RESULTS)/6_*" $(BACKEND) do-finish do-gds
+	$(STAGE) finish route "flow/hooks/post_route_repair.tcl" "$(RESULTS)/6_*" sh -c ' \
+	    $(BACKEND) do-6_1_fill do-6_1_fill.sdc && \
+	    FDC_REPAIR_ODB=$(RESULTS)/6_1_fill.odb FDC_REPAIR_SDC=$(RESULTS)/6_1_fill.sdc \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/post_route_repair.tcl \
+	        > $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/base/6_0_post_route_repair.log && \
+	    $(BACKEND) do-6_final.sdc do-6_report do-gds'
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design

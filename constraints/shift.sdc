@@ -84,10 +84,11 @@ set_output_delay {*}$cfg_reference  -min 0.0                            $stream_
 # Resets
 # ------------------------------------------------------------------------------
 
-# In test mode the reset synchronizers are bypassed, so both resets reach
-# their flops' reset pins directly; they stay asynchronous inputs.
-set_max_delay 7.25 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+# Both resets are held released while the chains shift. In test mode the
+# synchronizers are bypassed, so a reset port would otherwise reach
+# cmd_tready through the bypass against a 7.25 ns bound less a 20 ns output
+# budget. Functional mode times both resets.
+set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
 
 # ------------------------------------------------------------------------------
 # Clock-domain crossings

@@ -367,7 +367,8 @@ chains. Chains 0 to 5 hold ``clk_core`` flops and chains 6 and 7 hold
 ``clk_cfg`` flops, so no chain mixes domains, and the lengths within each
 domain differ by one flop (1,180 to 1,181 and 605 to 606 in run 13). No chain ends on a synchronizer's first stage. In ``shift`` both clocks
 run at 25 MHz from their own pins, ``scan_mode`` bypasses the reset
-synchronizers and forces every clock gate open through its test input.
+synchronizers and forces every clock gate open through its test input. Both resets are held released while the chains
+shift.
 
 11 RTL freeze
 =============

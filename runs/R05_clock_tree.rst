@@ -82,3 +82,27 @@ against 8%).
 Run 11's second setup repair, after the repair chains had been removed,
 strung nine new ``rebuffer`` cells in series on lane 1's phase accumulator
 (1.2 ns). Run 12 repairs the exposed paths by sizing and pin swaps only.
+
+6 Figures
+=========
+
+Both runs are compared after the tree and its repair, read by the project's
+report with placement-estimated wires at 7.5 ns.
+
+=========================================  ==========  ==========
+After the tree and repair                  Run 11      Run 12
+=========================================  ==========  ==========
+Setup WNS, slow (ns)                       -0.912      -0.668
+Setup TNS, slow (ns)                       -38.68      -2.23
+Hold WNS, fast (ns)                        -0.022      -0.015
+Cells moved over 40 um by legalization     2,710       0
+Global-route overflow                      not cleared 0
+=========================================  ==========  ==========
+
+Run 12's worst paths were lane 3's rotator products (-0.67 ns), which the
+duplicated registers of run 13 address (record R06). Run 12 was routed with
+no router violation after antenna repair, but its final stage was never
+run: a finish stage started after run 13's RTL had been copied into the
+checkout let the flow's own date checks rebuild every stage from synthesis
+on top of it. The stages now call the flow's do- targets, so that only the
+stage runner, which hashes each stage's inputs, decides what is stale.

@@ -10,9 +10,9 @@ Whitchurch-FDC runs
 Each row is one run of the flow on the full design. Timing is at the slow
 corner for setup and the fast corner for hold, at 7.5 ns with 5% derates and
 wires estimated from placement, read by ``scripts/report_timing.tcl`` on the
-last database of the stage reached. Area is the standard-cell area without
-the macros. No run has reached routing, so overflow and DRC are not measured
-yet, and hold is not repaired before the clock tree.
+last database of the stage reached, except where a row says routed. Area is
+the standard-cell area without the macros. Hold is not repaired before the
+clock tree. Overflow is global routing's, DRC the detailed router's count.
 
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (mm2)  Record
@@ -27,7 +27,19 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 8      base      placement   -0.20     -0.60     --        --        --     1.40        R04
 9      base      placement   -0.73     -7.82     -0.53     --        --     1.39        R04
 10     base      placement   -0.63     -3.86     -0.46     --        --     1.38        R04
+11     base      clock tree  -0.91     -38.7     -0.02     stopped   --     1.49        R05
+12     base      placement   -0.58     -1.73     -0.66     --        --     --          R05
+12     base      clock tree  -0.67     -2.23     -0.02     0         --     --          R05
+12     base      routing     --        --        --        0         0      --          R05
+13     base      placement   -0.14     -0.41     -0.65     --        --     1.36        R06
+13     base      clock tree  -0.40     -0.43     -0.02     0         --     --          R06
+13     base      routed      -0.39     -4.97     -0.05     0         0      --          R06
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
-flow has done since. Run 10 comes from commit ee0c076.
+flow has done since. Run 10 comes from commit ee0c076. Run 11 continued run
+10's placement into the clock tree and was stopped in global routing with
+its overflow uncleared. Run 12 was routed with no router violation and then
+overwritten before its final stage (record R05). Run 13 is the frozen RTL
+(commit d0e974b); its routed row is sign-off's extracted timing of the
+whole run at commit 8adb1c0 (record R06), where hold is the fast corner's.

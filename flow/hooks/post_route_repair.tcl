@@ -1,0 +1,126 @@
+# ==============================================================================
+# post_route_repair.tcl : slew, load and timing repair on extracted wires
+# ==============================================================================
+
+# usage: openroad -exit post_route_repair.tcl
+#   FDC_REPAIR_ODB   routed and filled database, rewritten in place
+#   FDC_REPAIR_SDC   its constraints, rewritten in place
+#   FDC_REPAIR_SPEF  optional: parasitics per corner as slow=FILE,fast=FILE
+#                    (sign-off's); without it the wires are extracted here with
+#                    the kit's nominal rules and read at both corners
+#
+# Run 13 came out of routing with 216 slew and 40 load misses and 16 setup
+# misses once its wires were extracted: the flow repairs on estimated wires,
+# and its fanout trees of single-drive buffers along the 780 um SRAM rows
+# carry about 200 fF a net. This stage repairs the routed database against
+# the extracted wires, routes only what changed, and refills the rows.
+
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     RM_IHPSG13_1P_256x64_c2_bm_bist
+set fillers  {sg13g2_fill_1 sg13g2_fill_2}
+
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+
+read_db  $::env(FDC_REPAIR_ODB)
+read_sdc $::env(FDC_REPAIR_SDC)
+source   $platform/setRC.tcl
+source   [file join [file dirname [info script]] fastroute.tcl]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
+
+if {[info exists ::env(FDC_REPAIR_SPEF)]} {
+    foreach entry [split $::env(FDC_REPAIR_SPEF) ,] {
+        lassign [split $entry =] corner file
+        read_spef -corner $corner $file
+    }
+} else {
+    set nominal [file rootname $::env(FDC_REPAIR_ODB)]_nominal.spef
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $nominal
+    read_spef -corner slow $nominal
+    read_spef -corner fast $nominal
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ------------------------------------------------------------------------------
+# Connections and places before repair
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+proc net_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+    }
+    return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before [$net getName] [net_state $net]
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# scan_mode reaches every clock gate's test input and both reset bypasses;
+# held at 0 by case analysis it is passed over by buffering, so it is freed
+# for the slew and load repair only.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -skip_last_gasp
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Reroute what changed
+# ------------------------------------------------------------------------------
+
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+puts "post_route_repair: $touched nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc build/post_route_repair_drc.rpt -verbose 0
+
+# Rerouted long nets can break the antenna rules again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc build/post_route_repair_drc.rpt -verbose 0
+}
+
+filler_placement $fillers
+global_connect
+write_db  $::env(FDC_REPAIR_ODB)
+write_sdc -no_timestamp $::env(FDC_REPAIR_SDC)
+
+# check_placement -verbose stops with a Tcl error on a filled database in
+# this release, so only the count is read.
+puts "post_route_repair: [check_placement] placement violations"
+check_antennas
