@@ -56,6 +56,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_HOOKS)/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_HOOKS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_HOOKS)/macros.tcl
 export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(FLOW_HOOKS)/tapcell.tcl
 export MAKE_TRACKS         = $(FLOW_HOOKS)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_HOOKS)/fastroute.tcl
 export PDN_TCL             = $(FLOW_HOOKS)/pdn.tcl

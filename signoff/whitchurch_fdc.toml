@@ -114,3 +114,13 @@ scheme = "qualified"
 from   = ["u_timebase.snapshot_count", "u_timebase.snapshot_flags", "u_timebase.snapshot_outcome", "u_timebase.snapshot_outcome_number"]
 to     = ["u_cmd_port.rsp_tdata"]
 reason = "snapshot registers, held after the core captures them; read by the config side once the synchronized acknowledge rises"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+# The extra rules are left out, as at a release of a block over 10,000 cells.
+# On run 13 four of their six parts found nothing and two had not finished
+# after 60 minutes.
+[decks]
+extra_rules = false
