@@ -84,6 +84,10 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -skip_last_gasp
+
+# Hold buffers into the SRAMs' data inputs broke those pins' 0.6 ns slew
+# limit (run 14), so slew and load are repaired once more after timing.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
 # ------------------------------------------------------------------------------

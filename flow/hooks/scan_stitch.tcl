@@ -94,8 +94,23 @@ foreach domain {clk_core clk_cfg} {
             set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
         }
 
-        # Scan input port to the first flop, each Q to the next flop
-        set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        # Scan input port to the first flop through a buffer, each Q to the
+        # next flop. A port that the flow has already buffered keeps it.
+        set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set previous ""
+        foreach iterm [$port_net getITerms] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set previous [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+        if {$previous eq ""} {
+            set buffer   [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_in_buffer_$chain]
+            set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm X] connect $previous
+            $buffer setLocation {*}[[lindex $members 0] getLocation]
+            $buffer setPlacementStatus PLACED
+        }
         foreach inst $members {
             [$inst findITerm SCD] connect $previous
             set previous [[$inst findITerm Q] getNet]
