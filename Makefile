@@ -101,7 +101,7 @@ check-floorplan: place
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl >> build/check_floorplan.log
 	grep -E '^(PASS|FAIL)' build/check_floorplan.log
 
-# The README's picture, doc/images/placed.png, is a copy of build/placed.png.
+# A picture of the placed design for CI, build/placed.png.
 picture: place
 	QT_QPA_PLATFORM=offscreen FDC_PICTURE_ODB=$(RESULTS)/3_place.odb FDC_PICTURE_PIXELS=520 \
 	    FDC_PICTURE_PNG=$(CURDIR)/build/placed_full.png openroad -no_init -exit scripts/layout_picture.tcl

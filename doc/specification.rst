@@ -291,7 +291,9 @@ core's south edge and row D (lane 3, R0, pins south) with its north edge. Rows
 B (lane 1, R0, pins south) and C (lane 2, MX, pins north) stand back to back
 at mid height with a 7.56 um blocked slot between them. Band 1, between rows
 A and B, holds lanes 0 and 1, and band 2, between rows C and D, holds lanes 2
-and 3. The channels carry only repair buffers (soft blockage).
+and 3. The channels carry only repair buffers (soft blockage). The rows are cut with a halo of
+one row height above and below every SRAM, so that no cell row's n-well
+comes within the deck's 1.8 um of an SRAM's (NW.b1).
 
 Each lane's packer, accumulator, scheduler and read registers are guided
 into a region 165 um deep along its own macros' pin edge, which keeps the

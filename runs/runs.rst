@@ -34,6 +34,8 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 13     base      placement   -0.14     -0.41     -0.65     --        --     1.36        R06
 13     base      clock tree  -0.40     -0.43     -0.02     0         --     --          R06
 13     base      routed      -0.39     -4.97     -0.05     0         0      --          R06
+14     base      routed      +0.28     0         +0.005    0         0      1.49        R06
+15     base      placement   -0.58     -1.40     --        --        --     --          R06
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -43,3 +45,7 @@ its overflow uncleared. Run 12 was routed with no router violation and then
 overwritten before its final stage (record R05). Run 13 is the frozen RTL
 (commit d0e974b); its routed row is sign-off's extracted timing of the
 whole run at commit 8adb1c0 (record R06), where hold is the fast corner's.
+Run 14 is run 13's routed database after the post-route repair stage,
+with sign-off's figures of its whole run (``runs/signoff.csv``). Run 15
+is the present scripts (rows cut with a one-row halo, buffered scan inputs),
+stopped after placement.

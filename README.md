@@ -12,71 +12,101 @@ clock of 133.3 MHz, 137.9 MS/s after the planned timing ECO. Commands and
 responses travel in-band on 32-bit streams from the payload controller, and
 updates take effect at a programmed sample count.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture (drawn by `make picture`) shows the placed design of run 10: the eight macros
-in four rows on the west edge, each lane's memory side in a strip along its
-row's pins, the Farrow and rotator stages drawn east towards the combiner in
-the east column, and the keep-out for the process monitor at the north-east
-corner.
+The picture (drawn by `make picture-routed`) shows the routed design of run
+13: the eight SRAMs in four rows on the west side, each lane's memory logic
+and read registers along its row's pins, the Farrow and rotator stages
+between the rows and the east column, the combiner and command port in the
+east column, and the empty keep-out for the process monitor at the
+north-east corner.
 
 ## Status
 
-The design is **not signed off**. It is at the trial-netlist stage: full-size
-RTL, reference model and testbench, constraints for both modes, and a placed
-database on the designed floorplan with scan chains stitched. Clock tree,
-routing, GDS and the whole `signoff run` have not been run; every check that
-needs them stands in `signoff/pending`. The RTL is not frozen.
+The design is **not signed off**. The frozen RTL has been taken through the
+whole flow to GDS and through one whole `signoff run` (run 14), which passed
+every check but two, `drc` and `electrical`, both listed in
+`signoff/pending`. Their fixes are in the flow scripts but have not yet been
+run through the whole flow. The 137.9 MHz timing ECO has not been started.
 
-Targets against measured results follow. Figures name the run that made
-them (the runs table is `runs/runs.rst`) and come from commit ee0c076.
+The RTL is frozen at commit d0e974b. Run 13 built the base database from
+it (flow scripts as at that commit); run 14 is run 13's routed database
+after the post-route repair stage of commit 5f30b36, signed off with the
+configuration of commit 5e454a8. `runs/signoff.csv` holds run 14's figures.
+`make signoff` at the present commit also cuts the rows beside the SRAMs,
+buffers the scan inputs and extracts with the kit's nominal rules in the
+repair stage, so its database differs from run 14's.
+
+Targets against measured results follow (runs are listed in
+`runs/runs.rst`, records R05 and R06 give the detail).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | >= 133.3 MS/s | 133.33 MS/s | bench `test=workload` | met |
 | Output latency | 7 cycles, read-to-output <= 18 | 7 cycles (bench), read-to-output 17 by design | bench | met |
-| Bench, coverage, mutants | all pass | pass; lines 99.3%, branches 99.2%; mutants 28 of 30 and 19 of 20 | `make function` | met |
-| Placed setup slack, slow corner, 7.5 ns | within about 5% (-0.375 ns) | -0.625 ns (TNS -3.86 ns); the flow's own estimate -0.473 ns | run 10 | open, 0.25 ns short |
-| Starting utilization | 52 +- 1% | 52.06% | run 10, `make check-floorplan` | met |
-| Outline | 3:2, long edges north and south | die 2,514.24 x 1,674.54 um | run 10 | met |
-| Keep-out | no cells, no Metal1 to Metal3 | 0 cells, 0 shapes | run 10 | met |
-| Scan | 8 chains, 6 + 2, balanced within 10% | six of 1,147 to 1,148, two of 605 to 606 | run 10 | met |
-| Constraints (early sign-off) | sdc, constrained, exceptions | pass | `make early`, run 10 | met |
-| Cells | <= 1.5 x 64,000 | 74,706 logic cells | synthesis, run 10 | met |
-| Setup and hold at 133.3 MHz, routed | no violation | not run | -- | open |
-| Static IR drop | <= 3% per rail | not run | -- | open |
-| DRC, LVS, antennas | clean | not run | -- | open |
+| Bench, coverage, mutants | pass, >= 90% lines and branches | pass; lines 99.3%, branches 99.2%; mutants 93% and 95% | run 14 sign-off | met |
+| Placed setup slack, slow corner, 7.5 ns | about -0.375 ns or better | -0.140 ns (TNS -0.41 ns) | run 13 | met |
+| Setup, both modes, every corner, extracted | >= 0 | +0.281 ns (func, slow) | run 14 sign-off | met |
+| Hold, both modes, every corner, extracted | >= 0 | +0.005 ns (func, fast) | run 14 sign-off | met |
+| Clocks | slew, port-register skew | clock-pin slew 106 ps (typical), port skew 0.24 ns | run 14 sign-off | met |
+| Slew, load, fanout, port buffers | Liberty and SDC limits | 9 slew and 5 load pins over, 5 scan inputs without a buffer | run 14 sign-off | open |
+| Static IR drop | <= 3% per rail | 0.07% (0.89 mV), 141 mW on the workload | run 14 sign-off | met |
+| DRC (main rules; extra rules left out as at a release) | clean | NW.b1 at 2 places under row D | run 14 sign-off | open |
+| LVS, antennas, routing | clean | clean, 0 router violations | run 14 sign-off | met |
+| Equivalence, crossings, structure, gate-level bench | pass | pass | run 14 sign-off | met |
+| Starting utilization | 52 +- 1% | 52.00% | run 13, floorplan check | met |
+| Outline | 3:2, long edges north and south | die 2,523.36 x 1,682.10 um | run 13 | met |
+| Keep-out | no cells, no Metal1 to Metal3 | 0 cells, 0 shapes (database and GDS) | run 13, routed checks | met |
+| TopMetal2 | nothing drawn | 0 shapes | run 13, `check_topmetal2.py` | met |
+| Scan | 8 chains, 6 + 2, within 10% | 1,180 to 1,181 and 605 to 606 flops; flush passes on the final netlist | run 13 | met |
+| Four-state | no control output unknown after reset | pass, RTL and final netlist | run 13 | met |
+| Cells | <= 1.5 x 64,000 | 74,950 logic cells (84,125 with buffers and ties) | run 14 sign-off | met |
 | 137.9 MHz by ECO | <= 4% of instances, <= 2% of area | not run | -- | open |
 
-Closed so far: the specification, interface and review (`doc/`), the RTL of
-every unit at full size, the reference model and its cases, the testbench
-with its twelve runs, the SBY proofs of the accumulator adders and of the
+Closed: the specification, interface and review (`doc/`), the RTL of every
+unit at full size (frozen), the reference model and its cases, the
+twelve-run testbench, the SBY proofs of the accumulator adders and of the
 modular apply compare, constraints for `func` and `shift`, the floorplan,
-macro, pin, keep-out, region, grid and scan hooks, and placement.
+macro, pin, keep-out, region, grid and scan hooks, the clock tree with the
+SRAM clocks on the register tree, routing, the post-route repair stage,
+GDS, and the project's own checks (scan flush, four-state, routed
+floorplan and keep-out, TopMetal2).
 
-Open, in order: clock trees and post-tree repair, routing, GDS, the first
-whole `signoff run`, the project's own scan-flush, four-state, clock-slew,
-TopMetal2-spacing and IR checks, RTL freeze, then the 137.9 MHz ECO.
+Open, in order: the `drc` and `electrical` items above, through a full
+`make signoff` run; then the 137.9 MHz ECO on the routed base database.
 
 Known weaknesses:
-- Placed setup slack misses its target: -0.625 ns against about -0.375 ns,
-  TNS -3.86 ns, on lane 3's rotator products and accumulator, which the
-  keep-out pushes furthest from their lane (run record R04). It stands in
-  `signoff/pending`.
+- The static IR drop assumes feed points at every crossing of a TopMetal2
+  grid (east to west, 100.8 um per net) with the block's TopMetal1 straps,
+  as the integration notes state; the chip's own drop adds to it.
+- The DRC's extra rules were run once, on run 13, where four of their six
+  parts found nothing and two had not finished after an hour; run 14 left
+  them out, as a release does for a block of this size. Density was not
+  checked.
+- Run 14's repair stage read sign-off's parasitics; in `make signoff` it
+  extracts with the kit's nominal rules, which sign-off scales by 1.12 for
+  the slow corner's capacitance.
+- Placed slack varies between runs: run 15, the present scripts stopped
+  after placement, reads -0.581 ns (TNS -1.40 ns) on lane 2's phase
+  accumulator and lane 3's rotator term, against run 13's -0.140 ns. Run
+  13's routed database closed with +0.281 ns after repair, but run 15's has
+  not been routed.
+- Clock skew across the register tree is 0.52 ns; the tree builder
+  balances the gated branches coarsely.
 - Three mutants survive (`fdc_apply_compare.sv:65`, `fdc_read_sched.sv:139`
   and `:150`). Each is argued, not proved, to change no port behaviour.
-- The placer charges each lane region with about 120,000 um2 of fixed area
-  that the region does not hold (run record R02); the cause is not known.
+- The SDC does not limit clock-path slew, so no own clock-slew measurement
+  is made; sign-off's clock check reads 106 ps at the typical corner.
 - The design is one flat level, so flat timing across a hierarchy does not
   apply.
 
 ## Use
 
 The project needs the machine's tools where they lie: OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, SBY with Z3,
-Python 3, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and the `signoff`
-command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff`
-is signed off.
+(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus, SBY
+with Z3, KLayout's Python module (`$PYTHON_EXE`), ImageMagick, the IHP
+SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and the `signoff` command, which is the
+project's sign-off. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 The test command, which `.ci/run` calls, is
 
@@ -84,27 +114,32 @@ The test command, which `.ci/run` calls, is
 
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the SBY
 proofs, the flow through placement, `signoff run --early` on the placed
-database and the floorplan and scan check, and draws the layout picture.
-From a clean clone with an empty HOME it took 26 minutes on 8 cores at
-commit 769e625 and reproduced run 10's floorplan (52.06%, the same chains).
-Other targets: `make cases` (regenerates `tests/cases/` from the model),
-`make bench`, `make formal`, `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make early`. Flow stages rerun only when the
-content of their inputs changes. Set `CORES` to pin the thread count
-(default 8).
+database, the floorplan and scan check, the scan flush on the placed
+netlist and the four-state check on the RTL, and draws the placed picture.
+
+`make signoff` rebuilds everything from a clean checkout to GDS (about 75
+minutes of flow on 8 cores, then about 25 minutes of sign-off), runs the
+project's own layout checks (`make layout-checks`) and then the whole
+`signoff run`; its failures are the next work. `make handoff` writes the
+hand-off views (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC)
+to `build/handoff`; its script was run on run 14's database (three corners,
+about 3 minutes each). `make checks-fail` shows each own
+check failing on a defect made for it. Flow stages rerun only when the
+content of their inputs changes; set `CORES` to pin the thread count
+(default 8), and `FLOW_DIR` and `STAMPS` to build in another folder.
 
 ## Layout
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench, scan-flush and four-state benches |
 | `model/` | bit-exact reference model, case generator, sine-table generator |
 | `tests/cases/` | the bench's cases, written by the model |
 | `formal/` | SBY proofs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | flow settings and the Tcl hooks |
-| `scripts/` | floorplan check, timing report, layout picture, stage runner |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `scripts/` | stage runner, floorplan, keep-out, TopMetal2, scan-flush and four-state checks, timing report, feed points, hand-off views, layout picture |
+| `signoff/` | sign-off configuration, locked limits, IR feed points (generated), pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and their records |
