@@ -32,7 +32,11 @@ run through the whole flow. The 137.9 MHz timing ECO has not been started.
 The RTL is frozen at commit d0e974b. Run 13 built the base database from
 it (flow scripts as at that commit); run 14 is run 13's routed database
 after the post-route repair stage of commit 5f30b36, signed off with the
-configuration of commit 5e454a8. `runs/signoff.csv` holds run 14's figures.
+configuration of commit 5e454a8. That run ended in SIGNOFF FAIL: besides
+`drc` and `electrical`, its failures were rows of the pending list under
+which nothing failed any more, and the list now holds only those two (the
+run has not been repeated with it). `runs/signoff.csv` holds run 14's
+figures.
 `make signoff` at the present commit also cuts the rows beside the SRAMs,
 buffers the scan inputs and extracts with the kit's nominal rules in the
 repair stage, so its database differs from run 14's.
