@@ -120,6 +120,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the SBY
 proofs, the flow through placement, `signoff run --early` on the placed
 database, the floorplan and scan check, the scan flush on the placed
 netlist and the four-state check on the RTL, and draws the placed picture.
+From a clean clone with an empty HOME it passed in 19 minutes on 8 cores at
+commit 9c981f3.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (about 75
 minutes of flow on 8 cores, then about 25 minutes of sign-off), runs the
