@@ -172,7 +172,7 @@ handoff: finish
 signoff: finish feed-points
 	$(MAKE) --no-print-directory -k layout-checks; \
 	    checks=$$?; \
-	    signoff run $(CONFIG) --out build/signoff/whitchurch_fdc; \
+	    signoff run $(CONFIG) -D results=$(RESULTS) --out build/signoff/whitchurch_fdc; \
 	    verdict=$$?; \
 	    test $$checks -eq 0 && test $$verdict -eq 0
 
