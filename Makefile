@@ -3,11 +3,16 @@
 # ==============================================================================
 
 CORES        ?= 8
+SIGNOFF_CORES ?= 13
+SIGNOFF_ARGS ?=
 CONFIG       := signoff/whitchurch_fdc.toml
 FLOW_DIR     ?= $(CURDIR)/build/flow
 STAMPS       ?= build/stamps
 export STAMPS
 RESULTS      := $(FLOW_DIR)/results/ihp-sg13g2/whitchurch_fdc/base
+ECO_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/whitchurch_fdc/eco
+ECO_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/eco
+ECO_CONFIG   := signoff/whitchurch_fdc_eco.toml
 STAGE        := scripts/stage.sh
 FLOW         := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
@@ -23,8 +28,15 @@ CTS_INPUTS   := flow/backend.mk flow/hooks/cts_sram_detach.tcl flow/hooks/cts_re
 BACKEND      := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_DIR) \
                 FLOW_VARIANT=base NUM_CORES=$(CORES)
+ECO_BACKEND  := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_DIR) \
+                FLOW_VARIANT=eco NUM_CORES=$(CORES)
 
-.PHONY: all cases bench function formal synth floorplan place cts grt route finish early check-floorplan picture ci clean \
+# Routed checks read FINAL, the base's results or the ECO revision's.
+FINAL        ?= $(RESULTS)
+CHECKS_OUT   ?= build/checks/base
+
+.PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish eco eco-caps early check-floorplan picture ci clean \
         check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff signoff picture-routed
 
 all: place check-floorplan early
@@ -41,6 +53,10 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# The bench at the ECO revision's 7.25 ns period
+bench-eco:
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/bench_eco
 
 # ------------------------------------------------------------------------------
 # Proofs
@@ -80,12 +96,37 @@ route: grt
 # the routed database (flow/hooks/post_route_repair.tcl) before the final
 # report and the GDS.
 finish: route
-	$(STAGE) finish route "flow/hooks/post_route_repair.tcl" "$(RESULTS)/6_*" sh -c ' \
+	$(STAGE) finish route "flow/hooks/extract_corners.tcl flow/hooks/post_route_repair.tcl flow/hooks/rebuffer_chains.tcl" "$(RESULTS)/6_*" sh -c ' \
 	    $(BACKEND) do-6_1_fill do-6_1_fill.sdc && \
+	    FDC_EXTRACT_ODB=$(RESULTS)/6_1_fill.odb FDC_EXTRACT_STEM=$(RESULTS)/6_0_routed \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl \
+	        > $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/base/6_0_extract.log && \
 	    FDC_REPAIR_ODB=$(RESULTS)/6_1_fill.odb FDC_REPAIR_SDC=$(RESULTS)/6_1_fill.sdc \
+	    FDC_REPAIR_SPEF=slow=$(RESULTS)/6_0_routed_slow.spef,fast=$(RESULTS)/6_0_routed_fast.spef \
 	        openroad -no_init -exit -threads $(CORES) flow/hooks/post_route_repair.tcl \
 	        > $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/base/6_0_post_route_repair.log && \
 	    $(BACKEND) do-6_final.sdc do-6_report do-gds'
+
+# The 137.9 MHz revision is a timing round on the routed base database
+# (eco/timing_eco.tcl), finished by the flow's report and GDS steps in a
+# variant folder of its own.
+eco: finish
+	$(STAGE) eco finish "eco/timing_eco.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" "$(ECO_RESULTS)/6_*" sh -c ' \
+	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+	    FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_base \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl \
+	        > $(ECO_LOGS)/6_0_extract.log && \
+	    FDC_CORE_PERIOD=7.25 FDC_ECO_START=$(RESULTS)/6_final.odb FDC_ECO_OUT=$(ECO_RESULTS) \
+	    FDC_ECO_SPEF=slow=$(ECO_RESULTS)/6_0_base_slow.spef,fast=$(ECO_RESULTS)/6_0_base_fast.spef \
+	        openroad -no_init -exit -threads $(CORES) eco/timing_eco.tcl > $(ECO_LOGS)/6_0_timing_eco.log && \
+	    $(ECO_BACKEND) do-6_report do-gds'
+
+# The ECO's caps: 4% of instances changed, 2% of cell area added. The
+# second call must fail, since the placed database lacks the tree and the
+# repair that the routed base has.
+eco-caps: eco
+	python3 scripts/check_eco_caps.py $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.odb
+	python3 scripts/check_eco_caps.py $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb; test $$? -eq 1
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
@@ -112,14 +153,15 @@ picture: place
 # ------------------------------------------------------------------------------
 
 check-routed: finish
-	FDC_CHECK_ODB=$(RESULTS)/6_final.odb FDC_CHECK_STAGE=routed FDC_FLOW_CONFIG=flow/config.mk \
-	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > build/check_routed.log
-	grep -E '^(PASS|FAIL)' build/check_routed.log
-	! grep -q '^FAIL' build/check_routed.log
-	$(PYTHON_EXE) scripts/check_keepout.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+	mkdir -p $(CHECKS_OUT)
+	FDC_CHECK_ODB=$(FINAL)/6_final.odb FDC_CHECK_STAGE=routed FDC_FLOW_CONFIG=flow/config.mk \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $(CHECKS_OUT)/check_routed.log
+	grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/check_routed.log
+	! grep -q '^FAIL' $(CHECKS_OUT)/check_routed.log
+	$(PYTHON_EXE) scripts/check_keepout.py $(FINAL)/6_final.gds $(FINAL)/6_final.def
 
 scan-flush: finish
-	python3 scripts/scan_flush.py $(RESULTS)/6_final.v build/checks/scan_flush
+	python3 scripts/scan_flush.py $(FINAL)/6_final.v $(CHECKS_OUT)/scan_flush
 
 scan-flush-placed: place
 	python3 scripts/scan_flush.py $(RESULTS)/3_place.odb build/checks/scan_flush_placed
@@ -128,10 +170,10 @@ four-state:
 	scripts/four_state.sh --work build/checks/four_state_rtl
 
 four-state-netlist: finish
-	scripts/four_state.sh --netlist $(RESULTS)/6_final.v --work build/checks/four_state
+	scripts/four_state.sh --netlist $(FINAL)/6_final.v --work $(CHECKS_OUT)/four_state
 
 topmetal2: finish
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/6_final.gds
 
 # The IR-drop feed points follow the routed outline; the file is committed.
 feed-points: finish
@@ -157,24 +199,37 @@ checks-fail: place
 
 HANDOFF := build/handoff
 
-handoff: finish
-	mkdir -p $(HANDOFF)
+# One folder for each revision: base (7.5 ns) and eco (7.25 ns)
+handoff: finish eco
 	for corner in slow typ fast; do \
-	    FDC_HANDOFF_ODB=$(RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner FDC_HANDOFF_DIR=$(HANDOFF) \
-	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(HANDOFF)/$$corner.log || exit 1; \
+	    mkdir -p $(HANDOFF)/base $(HANDOFF)/eco; \
+	    FDC_HANDOFF_ODB=$(RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner FDC_HANDOFF_DIR=$(HANDOFF)/base \
+	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(HANDOFF)/base/$$corner.log || exit 1; \
+	    FDC_CORE_PERIOD=7.25 FDC_HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner \
+	    FDC_HANDOFF_DIR=$(HANDOFF)/eco \
+	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(HANDOFF)/eco/$$corner.log || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/whitchurch_fdc.gds
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/base/whitchurch_fdc.gds
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eco/whitchurch_fdc.gds
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-signoff: finish feed-points
+# Both revisions: the base at 133.3 MHz and the ECO revision at 137.9 MHz,
+# each with its sign-off run and the project's own layout checks.
+signoff: finish feed-points eco
 	$(MAKE) --no-print-directory -k layout-checks; \
 	    checks=$$?; \
-	    signoff run $(CONFIG) -D results=$(RESULTS) --out build/signoff/whitchurch_fdc; \
+	    $(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CHECKS_OUT=build/checks/eco; \
+	    eco_checks=$$?; \
+	    signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
+	        --out build/signoff/whitchurch_fdc; \
 	    verdict=$$?; \
-	    test $$checks -eq 0 && test $$verdict -eq 0
+	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
+	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco; \
+	    eco_verdict=$$?; \
+	    test $$checks -eq 0 && test $$eco_checks -eq 0 && test $$verdict -eq 0 && test $$eco_verdict -eq 0
 
 # The README's picture of the routed design, doc/images/routed.png, is a copy
 # of build/routed.png.
@@ -183,7 +238,7 @@ picture-routed: finish
 	    FDC_PICTURE_PNG=$(CURDIR)/build/routed_full.png openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/routed_full.png -filter Box -resize 560x -colors 12 build/routed.png
 
-ci: function formal place early check-floorplan scan-flush-placed four-state picture
+ci: function bench-eco formal place early check-floorplan scan-flush-placed four-state picture
 
 clean:
 	rm -rf build/flow build/stamps build/signoff

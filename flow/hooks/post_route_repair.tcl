@@ -5,9 +5,8 @@
 # usage: openroad -exit post_route_repair.tcl
 #   FDC_REPAIR_ODB   routed and filled database, rewritten in place
 #   FDC_REPAIR_SDC   its constraints, rewritten in place
-#   FDC_REPAIR_SPEF  optional: parasitics per corner as slow=FILE,fast=FILE
-#                    (sign-off's); without it the wires are extracted here with
-#                    the kit's nominal rules and read at both corners
+#   FDC_REPAIR_SPEF  parasitics per corner as slow=FILE,fast=FILE, from
+#                    extract_corners.tcl
 #
 # Run 13 came out of routing with 216 slew and 40 load misses and 16 setup
 # misses once its wires were extracted: the flow repairs on estimated wires,
@@ -15,39 +14,26 @@
 # carry about 200 fF a net. This stage repairs the routed database against
 # the extracted wires, routes only what changed, and refills the rows.
 
-set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set fillers  {sg13g2_fill_1 sg13g2_fill_2}
 
+# The cells' Liberty is the platform's, which the flow and sign-off read;
+# the kit's own copy is a later revision with other pin capacitances. The
+# SRAM's is the kit's, since the platform's copy gives its outputs a
+# maximum load of 6.4e-14 pF, which stops repair_design (RSZ-0169).
 define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
 
 read_db  $::env(FDC_REPAIR_ODB)
 read_sdc $::env(FDC_REPAIR_SDC)
 source   $platform/setRC.tcl
 source   [file join [file dirname [info script]] fastroute.tcl]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
-
-if {[info exists ::env(FDC_REPAIR_SPEF)]} {
-    foreach entry [split $::env(FDC_REPAIR_SPEF) ,] {
-        lassign [split $entry =] corner file
-        read_spef -corner $corner $file
-    }
-} else {
-    set nominal [file rootname $::env(FDC_REPAIR_ODB)]_nominal.spef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $nominal
-    read_spef -corner slow $nominal
-    read_spef -corner fast $nominal
-}
-
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ------------------------------------------------------------------------------
 # Connections and places before repair
@@ -70,7 +56,26 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# The extracted wires are read over placement estimates, so a net that the
+# repair changes is estimated from its Steiner tree. The global router
+# stays out of the repair: with its incremental mode open, the resizer
+# stopped on the stale routes of a database read afresh (RSZ-0074,
+# GRT-0703).
+estimate_parasitics -placement
+
+foreach entry [split $::env(FDC_REPAIR_SPEF) ,] {
+    lassign [split $entry =] corner file
+    read_spef -corner $corner $file
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -83,12 +88,25 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -skip_last_gasp
+# The base is closed with 0.3 ns of setup margin, so that few paths fail
+# at the ECO revision's 7.25 ns. As after the clock tree, the repair
+# buffers that end up in series are removed and the survivors are mended
+# without buffering (run 16 left 47 buf_1 in a row on lane 2's phase sum).
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.03
 
 # Hold buffers into the SRAMs' data inputs broke those pins' 0.6 ns slew
-# limit (run 14), so slew and load are repaired once more after timing.
+# limit (run 14), so slew and load are repaired once more after timing,
+# and setup once more after that.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_last_gasp -skip_buffering
 detailed_placement
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ------------------------------------------------------------------------------
 # Reroute what changed
@@ -110,7 +128,9 @@ foreach net [$block getNets] {
 }
 puts "post_route_repair: $touched nets to route again"
 
-global_route -end_incremental
+# The global routes are made afresh for every net, and the detailed router
+# then routes the nets that have no wires and keeps the others.
+global_route
 detailed_route -output_drc build/post_route_repair_drc.rpt -verbose 0
 
 # Rerouted long nets can break the antenna rules again.
