@@ -93,32 +93,42 @@ route: grt
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The finish stage repairs slew, load and timing on the extracted wires of
-# the routed database (flow/hooks/post_route_repair.tcl) before the final
-# report and the GDS.
+# the routed database (flow/hooks/post_route_repair.tcl), then runs one
+# timing round (flow/hooks/timing_round.tcl) on the wires extracted after
+# that repair, and writes the final report and the GDS.
+LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/base
+FINISH_INPUTS := flow/hooks/extract_corners.tcl flow/hooks/post_route_repair.tcl \
+                 flow/hooks/rebuffer_chains.tcl flow/hooks/timing_round.tcl
+
 finish: route
-	$(STAGE) finish route "flow/hooks/extract_corners.tcl flow/hooks/post_route_repair.tcl flow/hooks/rebuffer_chains.tcl" "$(RESULTS)/6_*" sh -c ' \
+	$(STAGE) finish route "$(FINISH_INPUTS)" "$(RESULTS)/6_*" sh -c ' \
 	    $(BACKEND) do-6_1_fill do-6_1_fill.sdc && \
 	    FDC_EXTRACT_ODB=$(RESULTS)/6_1_fill.odb FDC_EXTRACT_STEM=$(RESULTS)/6_0_routed \
-	        openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl \
-	        > $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/base/6_0_extract.log && \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl > $(LOGS)/6_0_extract.log && \
 	    FDC_REPAIR_ODB=$(RESULTS)/6_1_fill.odb FDC_REPAIR_SDC=$(RESULTS)/6_1_fill.sdc \
 	    FDC_REPAIR_SPEF=slow=$(RESULTS)/6_0_routed_slow.spef,fast=$(RESULTS)/6_0_routed_fast.spef \
 	        openroad -no_init -exit -threads $(CORES) flow/hooks/post_route_repair.tcl \
-	        > $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/base/6_0_post_route_repair.log && \
+	        > $(LOGS)/6_0_post_route_repair.log && \
+	    FDC_EXTRACT_ODB=$(RESULTS)/6_1_fill.odb FDC_EXTRACT_STEM=$(RESULTS)/6_0_repaired \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl > $(LOGS)/6_0_extract_repaired.log && \
+	    FDC_ROUND_START=$(RESULTS)/6_1_fill.odb FDC_ROUND_OUT=$(RESULTS) FDC_ROUND_SETUP=0.1 \
+	    FDC_ROUND_SPEF=slow=$(RESULTS)/6_0_repaired_slow.spef,fast=$(RESULTS)/6_0_repaired_fast.spef \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl > $(LOGS)/6_0_timing_round.log && \
 	    $(BACKEND) do-6_final.sdc do-6_report do-gds'
 
-# The 137.9 MHz revision is a timing round on the routed base database
-# (eco/timing_eco.tcl), finished by the flow's report and GDS steps in a
-# variant folder of its own.
+# The 137.9 MHz revision is one timing round on the routed base database
+# (flow/hooks/timing_round.tcl at 7.25 ns), finished by the flow's report
+# and GDS steps in a variant folder of its own.
 eco: finish
-	$(STAGE) eco finish "eco/timing_eco.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" "$(ECO_RESULTS)/6_*" sh -c ' \
+	$(STAGE) eco finish "flow/hooks/timing_round.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
+	    "$(ECO_RESULTS)/6_*" sh -c ' \
 	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 	    FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_base \
-	        openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl \
-	        > $(ECO_LOGS)/6_0_extract.log && \
-	    FDC_CORE_PERIOD=7.25 FDC_ECO_START=$(RESULTS)/6_final.odb FDC_ECO_OUT=$(ECO_RESULTS) \
-	    FDC_ECO_SPEF=slow=$(ECO_RESULTS)/6_0_base_slow.spef,fast=$(ECO_RESULTS)/6_0_base_fast.spef \
-	        openroad -no_init -exit -threads $(CORES) eco/timing_eco.tcl > $(ECO_LOGS)/6_0_timing_eco.log && \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl > $(ECO_LOGS)/6_0_extract.log && \
+	    FDC_CORE_PERIOD=7.25 FDC_ROUND_START=$(RESULTS)/6_final.odb FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0.03 \
+	    FDC_ROUND_SPEF=slow=$(ECO_RESULTS)/6_0_base_slow.spef,fast=$(ECO_RESULTS)/6_0_base_fast.spef \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl > $(ECO_LOGS)/6_0_timing_round.log && \
+	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(ECO_BACKEND) do-6_report do-gds'
 
 # The ECO's caps: 4% of instances changed, 2% of cell area added. The

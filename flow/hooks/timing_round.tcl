@@ -1,19 +1,24 @@
 # ==============================================================================
-# timing_eco.tcl : timing round on the routed base at the raised clock
+# timing_round.tcl : timing repair round on a routed database
 # ==============================================================================
 
-# usage: FDC_CORE_PERIOD=7.25 openroad -exit eco/timing_eco.tcl
-#   FDC_ECO_START  routed database that the round starts from
-#   FDC_ECO_OUT    folder of the revision: 6_1_fill.odb, 6_1_fill.sdc and
-#                  6_final.sdc are written there
-#   FDC_ECO_SPEF   parasitics of the start database per corner as
-#                  slow=FILE,fast=FILE, from flow/hooks/extract_corners.tcl
+# usage: openroad -exit timing_round.tcl
+#   FDC_ROUND_START  routed database that the round starts from
+#   FDC_ROUND_SPEF   its parasitics per corner as slow=FILE,fast=FILE, from
+#                    extract_corners.tcl
+#   FDC_ROUND_OUT    folder that receives 6_1_fill.odb and 6_1_fill.sdc
+#   FDC_ROUND_SETUP  setup margin (ns)
+#   FDC_CORE_PERIOD  7.25 for the ECO revision; the base's 7.5 without it
+#
+# The base's finish stage ends with one round at 7.5 ns, on the wires that
+# its repair stage routed. The ECO revision is one round at 7.25 ns on the
+# routed base.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set fillers  {sg13g2_fill_1 sg13g2_fill_2}
-set out      $::env(FDC_ECO_OUT)
+set out      $::env(FDC_ROUND_OUT)
 file mkdir $out
 
 # The cells' Liberty as the flow and sign-off read it; the SRAM's from the
@@ -24,14 +29,14 @@ read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
 
-read_db $::env(FDC_ECO_START)
+read_db $::env(FDC_ROUND_START)
 source  $platform/setRC.tcl
-source  [file join [file dirname [info script]] .. flow hooks fastroute.tcl]
+source  [file join [file dirname [info script]] fastroute.tcl]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_fill_* sg13g2_decap_*}
 
 # Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
-source [file join [file dirname [info script]] .. constraints func.sdc]
+source [file join [file dirname [info script]] .. .. constraints func.sdc]
 
 # ------------------------------------------------------------------------------
 # State of the start database
@@ -74,12 +79,12 @@ foreach inst [$block getInsts] {
 # GRT-0703).
 estimate_parasitics -placement
 
-foreach entry [split $::env(FDC_ECO_SPEF) ,] {
+foreach entry [split $::env(FDC_ROUND_SPEF) ,] {
     lassign [split $entry =] corner file
     read_spef -corner $corner $file
 }
 
-puts "timing_eco: start"
+puts "timing_round: start"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -98,19 +103,85 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
 # Setup is mended by sizing, pin swaps and cloning only: buffering moves
-# strung repair buffers in series in the base's repair (run 16) and
-# stopped on an unreadable route here (GRT-0703).
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_last_gasp -skip_buffering
+# strung repair buffers in series in the repair stage (run 16) and
+# stopped on an unreadable route in a trial round (GRT-0703).
+repair_timing -setup -setup_margin $::env(FDC_ROUND_SETUP) -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
 
 # Hold buffers at the SRAMs' inputs can break their slew limit, so slew
 # and load are repaired again, and setup after that.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -skip_last_gasp -skip_buffering
+repair_timing -setup -setup_margin $::env(FDC_ROUND_SETUP) -repair_tns 100 -skip_last_gasp -skip_buffering
 
 set_case_analysis 0 [get_ports scan_en]
 
-puts "timing_eco: repaired, before routing"
+# ------------------------------------------------------------------------------
+# Slew and load left over
+# ------------------------------------------------------------------------------
+
+# repair_design passed over two nets of run 17's base, which sign-off then
+# failed: a buf_1 driving 327 fF and a hold delay cell driving an SRAM data
+# input at 0.68 ns. A driver still over a limit is sized up; a driver with
+# no larger size, such as a delay cell, gets a buf_2 at the pin that is over.
+proc limit_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin ne ""} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set buffered 0
+set sized    0
+foreach name [limit_violators] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+    } else {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] != 1} {
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    set larger ""
+    if {[regexp {^(.*)_([0-9]+)$} $cell -> family size]} {
+        foreach candidate {2 4 8 16} {
+            if {$candidate > $size && [get_lib_cells -quiet */${family}_$candidate] ne ""} {
+                set larger ${family}_$candidate
+                break
+            }
+        }
+    }
+    if {$larger ne ""} {
+        replace_cell [get_full_name $inst] $larger
+        incr sized
+    } elseif {[get_property $pin direction] ne "output"} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box   [$iterm getBBox]
+        set dbu   [$block getDbUnitsPerMicron]
+        set x     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        # Without explicit names insert_buffer stops with a segmentation
+        # fault in this release.
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -location [list $x $y] \
+            -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
+        incr buffered
+    }
+}
+puts "timing_round: $sized drivers sized up, $buffered pins buffered for slew and load"
+report_check_types -max_slew -max_capacitance -violators
+
+puts "timing_round: repaired, before routing"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
@@ -160,7 +231,7 @@ dict for {name entry} $insts_before {
         incr removed
     }
 }
-puts "timing_eco: $added added, $removed removed, $resized resized, $moved moved"
+puts "timing_round: $added added, $removed removed, $resized resized, $moved moved"
 
 # ------------------------------------------------------------------------------
 # Reroute what changed
@@ -180,17 +251,17 @@ foreach net [$block getNets] {
     }
     incr touched
 }
-puts "timing_eco: $touched nets to route again"
+puts "timing_round: $touched nets to route again"
 
 # The global routes are made afresh for every net, and the detailed router
 # then routes the nets that have no wires and keeps the others.
 global_route
-detailed_route -output_drc $out/eco_route_drc.rpt -verbose 0
+detailed_route -output_drc $out/6_0_round_drc.rpt -verbose 0
 
 # Rerouted long nets can break the antenna rules again.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -output_drc $out/eco_route_drc.rpt -verbose 0
+    detailed_route -output_drc $out/6_0_round_drc.rpt -verbose 0
 }
 
 filler_placement $fillers
@@ -198,7 +269,6 @@ global_connect
 
 write_db  $out/6_1_fill.odb
 write_sdc -no_timestamp $out/6_1_fill.sdc
-write_sdc -no_timestamp $out/6_final.sdc
 
 check_placement
 check_antennas
