@@ -3,7 +3,7 @@
 # ==============================================================================
 
 CORES        ?= 8
-SIGNOFF_CORES ?= 13
+SIGNOFF_CORES ?= 7
 SIGNOFF_ARGS ?=
 CONFIG       := signoff/whitchurch_fdc.toml
 FLOW_DIR     ?= $(CURDIR)/build/flow
@@ -36,7 +36,7 @@ ECO_BACKEND  := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 FINAL        ?= $(RESULTS)
 CHECKS_OUT   ?= build/checks/base
 
-.PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish eco eco-caps early check-floorplan picture ci clean \
+.PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps early check-floorplan picture ci clean \
         check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff signoff picture-routed
 
 all: place check-floorplan early
@@ -97,6 +97,7 @@ route: grt
 # timing round (flow/hooks/timing_round.tcl) on the wires extracted after
 # that repair, and writes the final report and the GDS.
 LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/base
+EXTRACT := openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl
 FINISH_INPUTS := flow/hooks/extract_corners.tcl flow/hooks/post_route_repair.tcl \
                  flow/hooks/rebuffer_chains.tcl flow/hooks/timing_round.tcl
 
@@ -116,18 +117,41 @@ finish: route
 	        openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl > $(LOGS)/6_0_timing_round.log && \
 	    $(BACKEND) do-6_final.sdc do-6_report do-gds'
 
-# The 137.9 MHz revision is one timing round on the routed base database
-# (flow/hooks/timing_round.tcl at 7.25 ns), finished by the flow's report
-# and GDS steps in a variant folder of its own.
-eco: finish
-	$(STAGE) eco finish "flow/hooks/timing_round.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
+# A second round at 7.5 ns on the wires extracted after the first closes
+# the base: the first round's own changes, timed on Steiner estimates, left
+# two nets 3% over the load limit once routed (run 17). It rewrites the
+# finish stage's final files, so its stamp names the parasitics it reads.
+close: finish
+	$(STAGE) close finish "" "$(RESULTS)/6_0_closing_*" sh -c ' \
+	    FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(RESULTS)/6_0_closing \
+	        $(EXTRACT) > $(LOGS)/6_0_extract_closing.log && \
+	    FDC_ROUND_START=$(RESULTS)/6_final.odb FDC_ROUND_OUT=$(RESULTS) FDC_ROUND_SETUP=0.1 \
+	    FDC_ROUND_SPEF=slow=$(RESULTS)/6_0_closing_slow.spef,fast=$(RESULTS)/6_0_closing_fast.spef \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl > $(LOGS)/6_0_closing_round.log && \
+	    $(BACKEND) do-6_report do-gds'
+
+# The 137.9 MHz revision is two timing rounds (flow/hooks/timing_round.tcl
+# at 7.25 ns) on the routed base database, the second on the wires
+# extracted after the first, finished by the flow's report and GDS steps
+# in a variant folder of its own. One round left lane 2's read capture
+# 12 ps short once its rerouted nets were extracted (run 17).
+ECO_ROUND := FDC_CORE_PERIOD=7.25 FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0.03 \
+             openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl
+
+eco: close
+	$(STAGE) eco close "flow/hooks/timing_round.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
 	    "$(ECO_RESULTS)/6_*" sh -c ' \
 	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 	    FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_base \
-	        openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl > $(ECO_LOGS)/6_0_extract.log && \
-	    FDC_CORE_PERIOD=7.25 FDC_ROUND_START=$(RESULTS)/6_final.odb FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0.03 \
+	        $(EXTRACT) > $(ECO_LOGS)/6_0_extract.log && \
+	    FDC_ROUND_START=$(RESULTS)/6_final.odb \
 	    FDC_ROUND_SPEF=slow=$(ECO_RESULTS)/6_0_base_slow.spef,fast=$(ECO_RESULTS)/6_0_base_fast.spef \
-	        openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl > $(ECO_LOGS)/6_0_timing_round.log && \
+	        $(ECO_ROUND) > $(ECO_LOGS)/6_0_round1.log && \
+	    FDC_EXTRACT_ODB=$(ECO_RESULTS)/6_1_fill.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_round1 \
+	        $(EXTRACT) > $(ECO_LOGS)/6_0_extract_round1.log && \
+	    FDC_ROUND_START=$(ECO_RESULTS)/6_1_fill.odb \
+	    FDC_ROUND_SPEF=slow=$(ECO_RESULTS)/6_0_round1_slow.spef,fast=$(ECO_RESULTS)/6_0_round1_fast.spef \
+	        $(ECO_ROUND) > $(ECO_LOGS)/6_0_round2.log && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(ECO_BACKEND) do-6_report do-gds'
 
@@ -162,7 +186,7 @@ picture: place
 # Checks of the final layout
 # ------------------------------------------------------------------------------
 
-check-routed: finish
+check-routed: close
 	mkdir -p $(CHECKS_OUT)
 	FDC_CHECK_ODB=$(FINAL)/6_final.odb FDC_CHECK_STAGE=routed FDC_FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $(CHECKS_OUT)/check_routed.log
@@ -170,23 +194,23 @@ check-routed: finish
 	! grep -q '^FAIL' $(CHECKS_OUT)/check_routed.log
 	$(PYTHON_EXE) scripts/check_keepout.py $(FINAL)/6_final.gds $(FINAL)/6_final.def
 
-scan-flush: finish
+scan-flush: close
 	python3 scripts/scan_flush.py $(FINAL)/6_final.v $(CHECKS_OUT)/scan_flush
 
 scan-flush-placed: place
 	python3 scripts/scan_flush.py $(RESULTS)/3_place.odb build/checks/scan_flush_placed
 
 four-state:
-	scripts/four_state.sh --work build/checks/four_state_rtl
+	scripts/four_state.sh --work $(CHECKS_OUT)/four_state_rtl
 
-four-state-netlist: finish
+four-state-netlist: close
 	scripts/four_state.sh --netlist $(FINAL)/6_final.v --work $(CHECKS_OUT)/four_state
 
-topmetal2: finish
+topmetal2: close
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/6_final.gds
 
 # The IR-drop feed points follow the routed outline; the file is committed.
-feed-points: finish
+feed-points: close
 	FDC_FEED_ODB=$(RESULTS)/6_final.odb FDC_FEED_TOML=signoff/feed_points.toml \
 	    openroad -no_init -exit -threads 1 scripts/feed_points.tcl
 
@@ -210,7 +234,7 @@ checks-fail: place
 HANDOFF := build/handoff
 
 # One folder for each revision: base (7.5 ns) and eco (7.25 ns)
-handoff: finish eco
+handoff: close eco
 	for corner in slow typ fast; do \
 	    mkdir -p $(HANDOFF)/base $(HANDOFF)/eco; \
 	    FDC_HANDOFF_ODB=$(RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner FDC_HANDOFF_DIR=$(HANDOFF)/base \
@@ -227,23 +251,32 @@ handoff: finish eco
 # ------------------------------------------------------------------------------
 
 # Both revisions: the base at 133.3 MHz and the ECO revision at 137.9 MHz,
-# each with its sign-off run and the project's own layout checks.
-signoff: finish feed-points eco
-	$(MAKE) --no-print-directory -k layout-checks; \
-	    checks=$$?; \
-	    $(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CHECKS_OUT=build/checks/eco; \
-	    eco_checks=$$?; \
+# each with the project's own layout checks and its sign-off run, all side
+# by side.
+signoff: close feed-points eco
+	$(MAKE) --no-print-directory -k layout-checks > build/layout_checks_base.log 2>&1 & \
+	    checks_run=$$!; \
+	    $(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CHECKS_OUT=build/checks/eco \
+	        > build/layout_checks_eco.log 2>&1 & \
+	    eco_checks_run=$$!; \
 	    signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
-	        --out build/signoff/whitchurch_fdc; \
-	    verdict=$$?; \
+	        --out build/signoff/whitchurch_fdc > build/signoff_base.log 2>&1 & \
+	    base_run=$$!; \
 	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
-	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco; \
-	    eco_verdict=$$?; \
+	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco \
+	        > build/signoff_eco.log 2>&1 & \
+	    eco_run=$$!; \
+	    wait $$checks_run; checks=$$?; \
+	    wait $$eco_checks_run; eco_checks=$$?; \
+	    wait $$base_run; verdict=$$?; \
+	    wait $$eco_run; eco_verdict=$$?; \
+	    grep -h -E "^(PASS|FAIL)" build/layout_checks_base.log build/layout_checks_eco.log; \
+	    tail -n 1 build/signoff_base.log build/signoff_eco.log; \
 	    test $$checks -eq 0 && test $$eco_checks -eq 0 && test $$verdict -eq 0 && test $$eco_verdict -eq 0
 
 # The README's picture of the routed design, doc/images/routed.png, is a copy
 # of build/routed.png.
-picture-routed: finish
+picture-routed: close
 	QT_QPA_PLATFORM=offscreen FDC_PICTURE_ODB=$(RESULTS)/6_final.odb FDC_PICTURE_PIXELS=520 FDC_PICTURE_ROUTING=1 \
 	    FDC_PICTURE_PNG=$(CURDIR)/build/routed_full.png openroad -no_init -exit scripts/layout_picture.tcl
 	convert build/routed_full.png -filter Box -resize 560x -colors 12 build/routed.png

@@ -48,3 +48,23 @@ assume feed points where a TopMetal2 grid at the pitch given in the
 specification crosses the block's TopMetal1 straps, and the chip's own drop
 adds to them, so the chip budget must leave the block its share of the 3%
 limit.
+
+4 Revisions
+===========
+
+The block is delivered in two revisions built from one frozen routed
+database. They share the outline, the pins, the macro placement, the power
+grid and the clock tree, so either drops into the same place on the chip.
+
+=========  ==========  ===========================  =========================
+Revision   clk_core    Sample input / output delay  Views (``make handoff``)
+=========  ==========  ===========================  =========================
+base       133.3 MHz   3.0 ns / 3.75 ns             ``build/handoff/base``
+eco        137.9 MHz   2.9 ns / 3.625 ns            ``build/handoff/eco``
+=========  ==========  ===========================  =========================
+
+Each folder holds the GDS, the LEF, Liberty and SPEF for the slow, typical
+and fast corners, the netlist and the resolved functional SDC of its
+revision. The ECO revision differs from the base only in the cells that
+its timing round resized, added or removed, and in the wires of the nets
+that those cells touch.
