@@ -77,6 +77,14 @@ foreach inst [$block getInsts] {
 # stays out of the repair: with its incremental mode open, the resizer
 # stopped on the stale routes of a database read afresh (RSZ-0074,
 # GRT-0703).
+# In the ECO's first round the resizer crashed in a sizing move, inside the
+# router's callback for nets made dirty (segmentation fault in
+# addDirtyNet), on a database read afresh. The ECO stage sets
+# FDC_ROUND_ROUTE_FIRST, which routes the nets globally first so that the
+# router knows every net.
+if {[info exists ::env(FDC_ROUND_ROUTE_FIRST)]} {
+    global_route
+}
 estimate_parasitics -placement
 
 foreach entry [split $::env(FDC_ROUND_SPEF) ,] {
