@@ -135,11 +135,11 @@ close: finish
 # extracted after the first, finished by the flow's report and GDS steps
 # in a variant folder of its own. One round left lane 2's read capture
 # 12 ps short once its rerouted nets were extracted (run 17).
-ECO_ROUND := FDC_CORE_PERIOD=7.25 FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0.03 FDC_ROUND_ROUTE_FIRST=1 \
+ECO_ROUND := FDC_CORE_PERIOD=7.25 FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0.03 FDC_ROUND_OWN_SIZING=1 \
              openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl
 
 eco: close
-	$(STAGE) eco close "flow/hooks/timing_round.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
+	$(STAGE) eco close "flow/hooks/timing_round.tcl flow/hooks/upsize_paths.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
 	    "$(ECO_RESULTS)/6_*" sh -c ' \
 	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 	    FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_base \

@@ -77,14 +77,6 @@ foreach inst [$block getInsts] {
 # stays out of the repair: with its incremental mode open, the resizer
 # stopped on the stale routes of a database read afresh (RSZ-0074,
 # GRT-0703).
-# In the ECO's first round the resizer crashed in a sizing move, inside the
-# router's callback for nets made dirty (segmentation fault in
-# addDirtyNet), on a database read afresh. The ECO stage sets
-# FDC_ROUND_ROUTE_FIRST, which routes the nets globally first so that the
-# router knows every net.
-if {[info exists ::env(FDC_ROUND_ROUTE_FIRST)]} {
-    global_route
-}
 estimate_parasitics -placement
 
 foreach entry [split $::env(FDC_ROUND_SPEF) ,] {
@@ -110,16 +102,28 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
+# FDC_ROUND_OWN_SIZING, set by the ECO stage, replaces the resizer's setup
+# repair by flow/hooks/upsize_paths.tcl.
+proc setup_repair {} {
+    if {[info exists ::env(FDC_ROUND_OWN_SIZING)]} {
+        source [file join $::round_hooks upsize_paths.tcl]
+    } else {
+        repair_timing -setup -setup_margin $::env(FDC_ROUND_SETUP) -repair_tns 100 -skip_last_gasp \
+            -skip_buffering
+    }
+}
+set ::round_hooks [file dirname [info script]]
+
 # Setup is mended by sizing, pin swaps and cloning only: buffering moves
 # strung repair buffers in series in the repair stage (run 16) and
 # stopped on an unreadable route in a trial round (GRT-0703).
-repair_timing -setup -setup_margin $::env(FDC_ROUND_SETUP) -repair_tns 100 -skip_last_gasp -skip_buffering
+setup_repair
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
 
 # Hold buffers at the SRAMs' inputs can break their slew limit, so slew
 # and load are repaired again, and setup after that.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(FDC_ROUND_SETUP) -repair_tns 100 -skip_last_gasp -skip_buffering
+setup_repair
 
 set_case_analysis 0 [get_ports scan_en]
 
