@@ -36,7 +36,7 @@ ECO_BACKEND  := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 FINAL        ?= $(RESULTS)
 CHECKS_OUT   ?= build/checks/base
 
-.PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps early check-floorplan picture ci clean \
+.PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps signoff-eco early check-floorplan picture ci clean \
         check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff signoff picture-routed
 
 all: place check-floorplan early
@@ -251,28 +251,30 @@ handoff: close eco
 # ------------------------------------------------------------------------------
 
 # Both revisions: the base at 133.3 MHz and the ECO revision at 137.9 MHz,
-# each with the project's own layout checks and its sign-off run, all side
-# by side.
-signoff: close feed-points eco
+# each with the project's own layout checks and its sign-off run, side by
+# side. The base is signed off even where the ECO revision fails to build.
+signoff: close feed-points
 	$(MAKE) --no-print-directory -k layout-checks > build/layout_checks_base.log 2>&1 & \
 	    checks_run=$$!; \
-	    $(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CHECKS_OUT=build/checks/eco \
-	        > build/layout_checks_eco.log 2>&1 & \
-	    eco_checks_run=$$!; \
 	    signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
 	        --out build/signoff/whitchurch_fdc > build/signoff_base.log 2>&1 & \
 	    base_run=$$!; \
-	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
-	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco \
-	        > build/signoff_eco.log 2>&1 & \
+	    $(MAKE) --no-print-directory signoff-eco > build/signoff_eco.log 2>&1 & \
 	    eco_run=$$!; \
 	    wait $$checks_run; checks=$$?; \
-	    wait $$eco_checks_run; eco_checks=$$?; \
 	    wait $$base_run; verdict=$$?; \
 	    wait $$eco_run; eco_verdict=$$?; \
-	    grep -h -E "^(PASS|FAIL)" build/layout_checks_base.log build/layout_checks_eco.log; \
+	    grep -h -E "^(PASS|FAIL)" build/layout_checks_base.log; \
 	    tail -n 1 build/signoff_base.log build/signoff_eco.log; \
-	    test $$checks -eq 0 && test $$eco_checks -eq 0 && test $$verdict -eq 0 && test $$eco_verdict -eq 0
+	    test $$checks -eq 0 && test $$verdict -eq 0 && test $$eco_verdict -eq 0
+
+signoff-eco: eco
+	$(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CHECKS_OUT=build/checks/eco; \
+	    checks=$$?; \
+	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
+	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco; \
+	    verdict=$$?; \
+	    test $$checks -eq 0 && test $$verdict -eq 0
 
 # The README's picture of the routed design, doc/images/routed.png, is a copy
 # of build/routed.png.

@@ -259,8 +259,10 @@ output delay, and the command and response streams 11 ns each way against
 ``clk_cfg``. Port delays count from the mean clock arrival at the registers.
 Every path between the two clocks, and from each reset port, is bounded at
 7.25 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check.
-The design is built for the ECO clock, and the base is closed with 0.25 ns
-of setup margin at 7.5 ns, so that few paths fail at 7.25 ns.
+The design is built for the ECO clock. The repair stage after routing aims
+for 0.3 ns of setup margin at 7.5 ns, so that few paths fail at 7.25 ns;
+run 17's base closed with 0.189 ns, and 11 endpoints fail at 7.25 ns by
+up to 0.061 ns.
 
 9 Floorplan
 ===========
@@ -380,3 +382,51 @@ rotator coefficient registers. The base layout and every later result are
 built from it, and the 137.9 MHz revision changes it only by timing ECO on
 the routed base database. A later RTL change needs a reason from a report, a
 review row or a failing test, and is recorded in the run records.
+
+12 Timing ECO
+=============
+
+The 137.9 MHz revision is planned as the routed base database after two
+timing rounds (``flow/hooks/timing_round.tcl``), so that its logic, outline,
+pins, macros and clock tree are the base's. The round times the base with ``clk_core`` at
+7.25 ns. The setup uncertainty stays at 0.225 ns, the port budgets follow
+the period (2.9 ns into the sample inputs, 3.625 ns after the output) and
+every other constraint is the base's. The wires are extracted from the base
+in a session of their own with the kit's rules, at 1.12 times the nominal
+capacitance for the slow corner and 0.88 times for the fast corner, as
+sign-off reads them.
+
+A round repairs slew and load, then setup by sizing (in the ECO rounds,
+one step up for every driver on a failing path) with 30 ps of margin, then hold with 30 ps of margin, and then slew, load
+and setup once more. A driver that is still over its slew or load limit is
+then sized up, or, where it has no larger size, given a buffer at the pin.
+Cells that the round leaves as they were are locked while the new and
+resized cells are legalized, and only the nets whose pins changed or moved
+are routed again. The round times the nets it changes on Steiner
+estimates, so the second round starts from the wires extracted after the
+first. The flow's final report and GDS steps then write the revision into
+a folder of its own. The base's finish stage ends with one such round at
+7.5 ns and 0.1 ns of setup margin.
+
+The revision has not been built. Run 17's base reads -0.061 ns of setup
+at 7.25 ns on 11 endpoints (lane 2's read capture to its read registers)
+and +0.034 ns of hold, but the round's setup repair stopped in the tools
+on that database (run record R07). The specification's caps are given in
+the table below with the use that a trial round on run 17's first base
+made of them.
+
+==============================================  ========  ===========
+Cap                                             Limit     Trial round
+==============================================  ========  ===========
+Instances added, removed, resized or moved      4%        0.01%
+Standard-cell area added                        2%        0.00%
+==============================================  ========  ===========
+
+Instances are counted over the base's cells without the macros and the
+physical-only cells (fill), and area over the standard cells.
+``scripts/check_eco_caps.py`` compares the two databases; it fails on the
+placed database against the routed base, whose tree and repairs exceed
+both caps. The revision's sign-off configuration
+(``signoff/whitchurch_fdc_eco.toml``) holds its ports, logic, clock tree,
+pins and outline to the base database and proves its netlist equal to the
+frozen synthesized netlist.

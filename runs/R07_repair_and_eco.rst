@@ -9,9 +9,10 @@ Run 16 is run 15's placement (the content stamps of every stage up to
 global routing matched the scripts of commit 54fdf03) through detailed
 routing, the repair stage and GDS. Its repair stage was run three times
 while the faults below were found. Run 17 is the final form: run 16's
-routed database through the repair stage and a closing timing round of
-commit COMMIT_FLOW, then the ECO round at 7.25 ns on the routed base, and
-``make signoff`` over both revisions.
+routed database through the repair stage and two closing timing rounds
+(the base's flow as at commit f49bc5f; later commits change only the ECO
+rounds), the whole sign-off of the base, and the ECO rounds at 7.25 ns on
+it, which stopped in the tools.
 
 2 Faults in the repair stage
 ============================
@@ -86,11 +87,67 @@ read capture 12 ps short once its rerouted nets were extracted:
       u_lane2/u_ram_odd/read_capture$_DFF_PN0_/Q to
       u_lane2/u_ram_odd/read_data[34]$_DFFE_PP_/D
 
-That trial revision passed ``frozen`` (ports, logic, clock tree, pins,
+The first ECO round on the closed base then stopped twice in the same
+place, a sizing move of repair_timing:
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+     6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+Routing every net globally before the repair let the sizing run but
+brought back RSZ-0074. replace_cell outside repair_timing had run on the
+same kind of database, so the ECO rounds now repair setup with
+``flow/hooks/upsize_paths.tcl``, which sizes up by one step the drivers on
+every path under the margin, pass by pass (``FDC_ROUND_OWN_SIZING``). The
+base's rounds keep the resizer's own setup repair.
+
+A trial revision on run 17's first base passed ``frozen`` (ports, logic, clock tree, pins,
 pin order and outline against the base) and ``equiv`` against the frozen
 synthesized netlist, with 4 cells added, 2 removed and 2 resized.
 
 4 Results
 =========
 
-RESULTS_TABLE
+``make signoff`` rebuilt the base from run 16's routed database (every
+earlier stage current by its content stamp) and stopped at the ECO stage.
+The whole sign-off of the base and the project's own layout checks were
+then started by hand with the target's own commands, at commit 8cf4f71.
+The verdict:
+
+    SIGNOFF PASS whitchurch_fdc: 29 passed; not applicable: frozen, rebuilt,
+      levels, faults, record
+
+Every own layout check passed (routed floorplan and scan check, keep-out
+in the database and the GDS, TopMetal2, scan flush through all eight
+chains of the final netlist, four-state on the RTL and the final netlist).
+The sign-off figures against run 14's are compared in the table below.
+
+=========================================  ==============  ==============
+Sign-off                                   Run 14          Run 17
+=========================================  ==============  ==============
+Verdict                                    FAIL            PASS
+Setup, func, slow (ns)                     +0.281          +0.189
+Hold, func, fast (ns)                      +0.005          +0.034
+Slew / load pins over (slow)               9 / 5           0 / 0
+DRC markers (main rules)                   NW.b1 (2)       0
+Power on the workload (mW)                 141.1           141.3
+IR drop, worst rail                        0.07%           0.12%
+Clock latency / skew (ns)                  2.63 / 0.52     2.59 / 0.54
+Cell area (mm2)                            1.495           1.496
+=========================================  ==============  ==============
+
+The ECO revision was not built. At 7.25 ns the base reads -0.061 ns of
+setup on 11 endpoints (lane 2's read capture to its read registers) and
++0.034 ns of hold, so the round has a small setup repair to make, but every
+form of it tried on this database stopped in the tools (section 3). The
+item stands in ``signoff/pending``. The ECO's sign-off configuration,
+caps check and frozen table were exercised on the trial revision of run
+17's first base, which passed ``frozen``, ``equiv``, ``structure``,
+``crossings``, ``placement``, ``routing``, ``power`` and ``grid`` at
+7.25 ns and missed ``slack`` by 12 ps and ``electrical`` at two pins.
+
+Not run: ``make handoff`` on run 17, and a whole ``make signoff`` from an
+empty build folder at this commit (runs 16 and 17 reused run 15's stages
+through global routing, whose content stamps matched).

@@ -36,6 +36,11 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 13     base      routed      -0.39     -4.97     -0.05     0         0      --          R06
 14     base      routed      +0.28     0         +0.005    0         0      1.49        R06
 15     base      placement   -0.58     -1.40     --        --        --     --          R06
+16     base      routed      -0.95     --        -0.077    0         0      --          R07
+16     base      repaired    -1.11     --        -0.007    0         0      --          R07
+16     base      repaired    +0.14     --        -0.005    0         0      --          R07
+17     base      signed off  +0.189    0         +0.034    0         0      1.50        R07
+17     eco       stopped     -0.061    -0.4      +0.034    --        --     --          R07
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -48,4 +53,11 @@ whole run at commit 8adb1c0 (record R06), where hold is the fast corner's.
 Run 14 is run 13's routed database after the post-route repair stage,
 with sign-off's figures of its whole run (``runs/signoff.csv``). Run 15
 is the present scripts (rows cut with a one-row halo, buffered scan inputs),
-stopped after placement.
+stopped after placement. Run 16 continued it through detailed routing; its
+rows are the routed database before repair and two forms of the repair
+stage, read on extracted wires at 7.5 ns (the second by a timing round's
+own report, which agrees with sign-off). Run 17 is run 16's routed database
+through the final repair stage and two closing rounds, with sign-off's
+figures of its whole run (SIGNOFF PASS). Its ECO row is the base read at
+7.25 ns by the ECO round, which stopped before its first change (record
+R07).
