@@ -52,9 +52,11 @@ limit.
 4 Revisions
 ===========
 
-The block is delivered in two revisions built from one frozen routed
+The block is to be delivered in two revisions built from one frozen routed
 database. They share the outline, the pins, the macro placement, the power
 grid and the clock tree, so either drops into the same place on the chip.
+The base revision is signed off; the ECO revision is not yet built, and
+its folder stays empty until it is.
 
 =========  ==========  ===========================  =========================
 Revision   clk_core    Sample input / output delay  Views (``make handoff``)
