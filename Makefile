@@ -37,7 +37,7 @@ FINAL        ?= $(RESULTS)
 CHECKS_OUT   ?= build/checks/base
 
 .PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps signoff-eco early check-floorplan picture ci clean \
-        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff signoff picture-routed
+        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed
 
 all: place check-floorplan early
 
@@ -234,16 +234,21 @@ checks-fail: place
 HANDOFF := build/handoff
 
 # One folder for each revision: base (7.5 ns) and eco (7.25 ns)
-handoff: close eco
+handoff: close
+	mkdir -p $(HANDOFF)/base
 	for corner in slow typ fast; do \
-	    mkdir -p $(HANDOFF)/base $(HANDOFF)/eco; \
 	    FDC_HANDOFF_ODB=$(RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner FDC_HANDOFF_DIR=$(HANDOFF)/base \
 	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(HANDOFF)/base/$$corner.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/base/whitchurch_fdc.gds
+
+handoff-eco: eco
+	mkdir -p $(HANDOFF)/eco
+	for corner in slow typ fast; do \
 	    FDC_CORE_PERIOD=7.25 FDC_HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner \
 	    FDC_HANDOFF_DIR=$(HANDOFF)/eco \
 	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(HANDOFF)/eco/$$corner.log || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/base/whitchurch_fdc.gds
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eco/whitchurch_fdc.gds
 
 # ------------------------------------------------------------------------------

@@ -56,13 +56,13 @@ The block is to be delivered in two revisions built from one frozen routed
 database. They share the outline, the pins, the macro placement, the power
 grid and the clock tree, so either drops into the same place on the chip.
 The base revision is signed off; the ECO revision is not yet built, and
-its folder stays empty until it is.
+``make handoff-eco`` fails until it is.
 
 =========  ==========  ===========================  =========================
-Revision   clk_core    Sample input / output delay  Views (``make handoff``)
+Revision   clk_core    Sample input / output delay  Views
 =========  ==========  ===========================  =========================
-base       133.3 MHz   3.0 ns / 3.75 ns             ``build/handoff/base``
-eco        137.9 MHz   2.9 ns / 3.625 ns            ``build/handoff/eco``
+base       133.3 MHz   3.0 ns / 3.75 ns             ``make handoff``
+eco        137.9 MHz   2.9 ns / 3.625 ns            ``make handoff-eco``
 =========  ==========  ===========================  =========================
 
 Each folder holds the GDS, the LEF, Liberty and SPEF for the slow, typical

@@ -146,9 +146,10 @@ whole `signoff run` (about 20 minutes) and the ECO revision (two timing
 rounds on the routed base, its layout checks with `FINAL` naming its
 results, the caps check `make eco-caps` and its own `signoff run`). Its
 failures are the next work; at present the ECO stage fails as described
-above. `make handoff` writes the hand-off views (GDS, LEF, Liberty and SPEF
-for each corner, netlist, SDC) of each revision to `build/handoff/base` and
-`build/handoff/eco`. `make checks-fail` shows each own check failing on a
+above. `make handoff` writes the base's hand-off views (GDS, LEF, Liberty and
+SPEF for each corner, netlist, SDC) to `build/handoff/base`, and `make
+handoff-eco` those of the ECO revision to `build/handoff/eco`; neither has
+been run on run 17. `make checks-fail` shows each own check failing on a
 defect made for it. Flow stages rerun only when the content of their
 inputs changes; set `CORES` to pin the thread count (default 8), and
 `FLOW_DIR` and `STAMPS` to build in another folder.
