@@ -148,6 +148,8 @@ caps check and frozen table were exercised on the trial revision of run
 ``crossings``, ``placement``, ``routing``, ``power`` and ``grid`` at
 7.25 ns and missed ``slack`` by 12 ps and ``electrical`` at two pins.
 
-Not run: ``make handoff`` on run 17, and a whole ``make signoff`` from an
+``make handoff`` wrote the base's views of run 17 (GDS, LEF, netlist,
+SDC, and Liberty and SPEF for the slow, typical and fast corners, each
+corner in a session of its own). Not run: a whole ``make signoff`` from an
 empty build folder at this commit (runs 16 and 17 reused run 15's stages
 through global routing, whose content stamps matched).

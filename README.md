@@ -148,8 +148,9 @@ results, the caps check `make eco-caps` and its own `signoff run`). Its
 failures are the next work; at present the ECO stage fails as described
 above. `make handoff` writes the base's hand-off views (GDS, LEF, Liberty and
 SPEF for each corner, netlist, SDC) to `build/handoff/base`, and `make
-handoff-eco` those of the ECO revision to `build/handoff/eco`; neither has
-been run on run 17. `make checks-fail` shows each own check failing on a
+handoff-eco` those of the ECO revision to `build/handoff/eco`. The first
+was run on run 17 (three corners, one session each, 8 minutes); the second
+waits for the ECO revision. `make checks-fail` shows each own check failing on a
 defect made for it. Flow stages rerun only when the content of their
 inputs changes; set `CORES` to pin the thread count (default 8), and
 `FLOW_DIR` and `STAMPS` to build in another folder.
