@@ -136,8 +136,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the bench
 again at the ECO revision's 7.25 ns, the SBY proofs, the flow through placement, `signoff run --early` on the placed
 database, the floorplan and scan check, the scan flush on the placed
 netlist and the four-state check on the RTL, and draws the placed picture.
-From a clean clone with an empty HOME it passed in 18 minutes on 8 cores at
-commit f49bc5f.
+From a clean clone with an empty HOME it passed in 20 minutes on 8 cores at
+commit 87e6b45.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
 the repair stage and two closing timing rounds to GDS (about 2.5 hours of
