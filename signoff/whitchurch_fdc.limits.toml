@@ -79,3 +79,11 @@ load_ff    = 20
 [[goal]]
 figure = "bench_throughput_msps"    # one output sample per core cycle
 min    = 133.3
+
+# Outline at RTL freeze: 52% starting utilization over the core less the
+# keep-out gives a die of 4.245 mm2 (2,523.36 x 1,682.10 um). The bounds
+# allow about 1% of area either way for netlist changes after the freeze.
+[[goal]]
+figure = "die_area_um2"
+min    = 4.20e6
+max    = 4.29e6
