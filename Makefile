@@ -99,7 +99,7 @@ route: grt
 LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/base
 EXTRACT := openroad -no_init -exit -threads $(CORES) flow/hooks/extract_corners.tcl
 FINISH_INPUTS := flow/hooks/extract_corners.tcl flow/hooks/post_route_repair.tcl \
-                 flow/hooks/rebuffer_chains.tcl flow/hooks/timing_round.tcl
+                 flow/hooks/rebuffer_chains.tcl flow/hooks/reroute.tcl flow/hooks/timing_round.tcl
 
 finish: route
 	$(STAGE) finish route "$(FINISH_INPUTS)" "$(RESULTS)/6_*" sh -c ' \
@@ -139,7 +139,7 @@ ECO_ROUND := FDC_CORE_PERIOD=7.25 FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0
              openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl
 
 eco: close
-	$(STAGE) eco close "flow/hooks/timing_round.tcl flow/hooks/upsize_paths.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
+	$(STAGE) eco close "flow/hooks/timing_round.tcl flow/hooks/reroute.tcl flow/hooks/upsize_paths.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
 	    "$(ECO_RESULTS)/6_*" sh -c ' \
 	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 	    FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_base \

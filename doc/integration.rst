@@ -27,8 +27,12 @@ monitor. The chip routes nothing on Metal1 to Metal3 there either.
 
 ``clk_core`` runs at 133.3 MHz (137.9 MHz in the faster revision) and
 ``clk_cfg`` at 50 MHz, asynchronous to it. In scan shift both run at 25 MHz
-from their own pins. Each reset is asynchronous, active low, and must be held
-for at least 160 ns. The block synchronizes both releases itself.
+from their own pins. Each reset is active low, may change at any time, and
+must be held for at least 160 ns with its clock running. The block samples
+assertion and release on its own clock edges, so its output ports change
+only on rising edges of their own clock, also when a reset falls: the ports
+close two edges and the logic clears three edges after the fall. Samples
+and commands offered in the first two edges are still taken.
 
 The router that feeds ``cmd_*`` and takes ``rsp_*`` must reset its own partial
 command and response packets with ``rst_cfg_n``. The block discards a partial

@@ -54,15 +54,15 @@ Rising edges of ``clk_core`` are numbered from the release of ``rst_core_n``:
 edge 1 is the first rising edge at which ``rst_core_n`` is sampled high.
 
 * Sample x_k(n) of lane k is the value of ``sk_axis_tdata`` sampled at edge
-  n + 3, for n = 0, 1, 2 and so on. A sample whose ``sk_axis_tvalid`` is low
+  n + 4, for n = 0, 1, 2 and so on. A sample whose ``sk_axis_tvalid`` is low
   at that edge is taken as zero, and sets the lane's gap flag when the lane
   is enabled for output sample n.
-* Output sample y(n) is driven on ``m_axis_tdata`` from edge n + 10 until
-  edge n + 11, so the output latency from the sampling edge of x(n) to the
+* Output sample y(n) is driven on ``m_axis_tdata`` from edge n + 11 until
+  edge n + 12, so the output latency from the sampling edge of x(n) to the
   launching edge of y(n) is exactly 7 cycles.
-* ``m_axis_tvalid`` is low while the core is in reset and up to edge 9, and
-  high from edge 10 onwards in every cycle. ``m_axis_tdata`` is zero until
-  edge 10.
+* ``m_axis_tvalid`` is low while the core is in reset and up to edge 10, and
+  high from edge 11 onwards in every cycle. ``m_axis_tdata`` is zero until
+  edge 11.
 
 While the core is in reset, the sample inputs are ignored and
 ``m_axis_tdata`` is zero. The value n is the sample count. It is kept in a
@@ -287,15 +287,16 @@ A core reset while an update is pending ends it without applying it.
 ARM_STATUS then reads aborted by a core reset until the next accepted ARM,
 and UPDATE_OUTCOME is reset to none with a count of 0.
 
-A config reset while an update is pending withdraws the arm request at once.
-The core applies the update in full if its apply strobe issues at or before
-the core cycle in which the core sees the withdrawal, at most 3 core cycles
-after ``rst_cfg_n`` falls; it then records applied or applied late. Otherwise
+A config reset while an update is pending withdraws the arm request at the
+third ``clk_cfg`` edge after ``rst_cfg_n`` falls. The core applies the update
+in full if its apply strobe issues at or before the core cycle in which the
+core sees the withdrawal, at most 60 ns and 3 core cycles after
+``rst_cfg_n`` falls; it then records applied or applied late. Otherwise
 it drops the update, changes no lane and records dropped by a config reset.
 In either case every selected lane loads all of the new values or none of
 them, since the shadow registers, the apply count and the lane mask are held
 through the config reset and cleared only in the first config cycle after it
-ends, which is at least 140 ns after the core has seen the withdrawal.
+ends, which is at least 100 ns after the core has seen the withdrawal.
 UPDATE_OUTCOME, which lies in the core, keeps its value through the config
 reset, so the controller can read what happened.
 
@@ -331,9 +332,14 @@ crossing to the config domain
 6 Resets
 ========
 
-Both resets assert asynchronously and are released through a two-flop
-synchronizer of their own domain. Each must be held low for at least 160 ns
-(8 ``clk_cfg`` cycles). The effects of each reset alone are listed below.
+Each reset input is sampled on the rising edges of its own clock, for
+assertion and release alike. Counting those edges after ``rst_core_n`` or
+``rst_cfg_n`` falls, the domain's ports close at edge 2 (``cmd_tready`` low)
+and its logic enters reset at edge 3, so every output port changes only on
+a rising edge of its own clock. Up to edge 3 the domain runs as before.
+After the reset rises, the logic and the ports leave reset at edge 3.
+Each reset must be held low for at least 160 ns (8 ``clk_cfg`` cycles). The
+effects of each reset alone are listed below.
 
 =================  =========================================================================
 Reset              Effect
@@ -347,11 +353,12 @@ Reset              Effect
                    a pending update. The shadow registers are kept.
 ``rst_cfg_n``      holds ``cmd_tready`` and ``rsp_tvalid`` low, returns ARM_STATUS to idle
                    (an abort recorded before is forgotten), clears the parser, the
-                   response logic and the arm request at once, and clears the shadow
+                   response logic and the arm request at edge 3, and clears the shadow
                    registers, the apply count and the lane mask in the first config cycle
                    after release. The core keeps running on its active values.
 =================  =========================================================================
 
 Edges of ``clk_cfg`` are numbered from the release as for the core. The
-first command word can be accepted at edge 3. The router must reset its own partial command
+first command word can be accepted at edge 4, as the first sample is at edge 4
+of ``clk_core`` (section 2.1). The router must reset its own partial command
 and response packets with ``rst_cfg_n``.

@@ -204,27 +204,36 @@ loads as the first sample of the new setting passes it.
 ========
 
 The behaviour of each reset alone is given in the interface document,
-section 6. Both resets assert asynchronously and are released by a two-flop
-synchronizer of their own domain, which ``scan_mode`` bypasses. Each must be
+section 6. Each reset input is sampled by a three-flop synchronizer on its
+own clock (``fdc_reset_sync``), so that both assertion and release take
+effect on a clock edge. Counting the domain's rising edges after the input
+changes, the ports close at edge 2 and the logic enters reset at edge 3, and
+on release the logic and the ports come out of reset together at edge 3.
+The order keeps every output port register changing only on an edge of its
+own clock, and no port takes a transfer into logic that is clearing or not
+yet released. ``scan_mode`` bypasses the synchronizers. Each reset must be
 held low for at least 160 ns, the longest of the needs listed below.
 
 ==============================================================  ==============  ========
 Need                                                            Cycles          Time
 ==============================================================  ==============  ========
-Core: flush the Farrow and rotator stages, which have no        9 core          69.0 ns
-reset, with the lane's gate held open in reset
-Config side sees the core reset through its synchronizer and    3 config        60.0 ns
-aborts a pending update
-Core sees a config reset withdraw the arm request               3 core          23.0 ns
-Config: parser, response and arm request clear at once; the     2 config        40.0 ns
-synchronizer releases on the second edge
+Core: enter reset through the synchronizer, then flush the      3 + 9 core      90.0 ns
+Farrow and rotator stages, which have no reset, with the
+lane's gate held open in reset
+Config side sees the core reset through both synchronizers      3 core +        82.5 ns
+and aborts a pending update                                     3 config
+Core sees a config reset withdraw the arm request               3 config +      82.5 ns
+                                                                3 core
+Config: parser, response and arm request enter reset at the     3 config        60.0 ns
+third edge
 Margin for the slower of the two clocks at either core rate     8 config        160 ns
 ==============================================================  ==============  ========
 
-A reset of both domains together is the union of the two. After the release
-of ``rst_core_n`` the first sample is captured at edge 3 (interface document,
-section 2.1), and after the release of ``rst_cfg_n`` the first command word
-can be accepted at edge 3 of ``clk_cfg``.
+Times are at the base's 7.5 ns core period and are shorter at 7.25 ns. A
+reset of both domains together is the union of the two. After the release
+of ``rst_core_n`` the first sample is captured at edge 4 (interface
+document, section 2.1), and after the release of ``rst_cfg_n`` the first
+command word can be accepted at edge 4 of ``clk_cfg``.
 
 7 Size
 ======

@@ -5,6 +5,7 @@
 module fdc_cmd_port (
   input  logic         clk_cfg,
   input  logic         rst_cfg_n,
+  input  logic         port_enable,
   input  logic         scan_mode,
 
   input  logic [31:0]  cmd_tdata,
@@ -224,9 +225,9 @@ module fdc_cmd_port (
   logic [1:0]  word_index;
   logic        reads_flags;
 
-  // The reset input holds the stream stalled while the domain is in reset
-  // and opens it in the first cycle after the release
-  assign cmd_tready = rst_cfg_n
+  // The stream closes one edge before the parser enters reset and opens one
+  // edge after it leaves, so no word is taken by a parser that is clearing
+  assign cmd_tready = port_enable
                    && (state == DISCARD || ((state == HEADER || state == DATA) && !rsp_tvalid));
 
   assign accept        = cmd_tvalid && cmd_tready;

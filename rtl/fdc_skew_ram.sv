@@ -37,7 +37,7 @@ module fdc_skew_ram (
     .A_BIST_BM   (64'd0)
   );
 
-  // Read-data register at the pins
+  // Capture strobe for the read scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_capture <= 1'b0;
@@ -46,12 +46,17 @@ module fdc_skew_ram (
     end
   end
 
-  // The macro output is taken only in the cycle after a read, because it is
-  // not specified after a write.
-  always_ff @(posedge clk) begin
-    if (read_capture) begin
-      read_data <= macro_data;
-    end
+  // Read-data register at the pins, one strobe for each byte. A single
+  // strobe needed a buffer tree to its 64 enables, which limited the macro's
+  // read path at the raised clock.
+  for (genvar group = 0; group < 8; group++) begin : g_read_byte
+    fdc_read_byte u_read_byte (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .read_enable (read_enable),
+      .macro_data  (macro_data[8*group +: 8]),
+      .read_data   (read_data[8*group +: 8])
+    );
   end
 
 endmodule

@@ -43,19 +43,22 @@ module whitchurch_fdc #(
   // ---------------------------------------------------------------------------
   logic rst_core_sync_n;
   logic rst_cfg_sync_n;
+  logic cfg_port_enable;
 
   fdc_reset_sync u_core_reset_sync (
     .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_core_sync_n)
+    .rst_in_n    (rst_core_n),
+    .scan_mode   (scan_mode),
+    .port_enable (),
+    .rst_out_n   (rst_core_sync_n)
   );
 
   fdc_reset_sync u_cfg_reset_sync (
     .clk       (clk_cfg),
-    .rst_in_n  (rst_cfg_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_cfg_sync_n)
+    .rst_in_n    (rst_cfg_n),
+    .scan_mode   (scan_mode),
+    .port_enable (cfg_port_enable),
+    .rst_out_n   (rst_cfg_sync_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -83,6 +86,7 @@ module whitchurch_fdc #(
   fdc_cmd_port u_cmd_port (
     .clk_cfg                 (clk_cfg),
     .rst_cfg_n               (rst_cfg_sync_n),
+    .port_enable             (cfg_port_enable),
     .scan_mode               (scan_mode),
     .cmd_tdata               (cmd_tdata),
     .cmd_tvalid              (cmd_tvalid),

@@ -39,21 +39,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Connections and places before repair
 # ------------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-proc net_state {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
-    }
-    return [lsort $pins]
-}
-set before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set before [$net getName] [net_state $net]
-    }
-}
+set block  [ord::get_db_block]
+source [file join [file dirname [info script]] reroute.tcl]
+set before [net_snapshot $block]
 
 remove_fillers
 
@@ -112,32 +100,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Reroute what changed
 # ------------------------------------------------------------------------------
 
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-}
-puts "post_route_repair: $touched nets to route again"
-
-# The global routes are made afresh for every net, and the detailed router
-# then routes the nets that have no wires and keeps the others.
-global_route
-detailed_route -output_drc build/post_route_repair_drc.rpt -verbose 0
-
-# Rerouted long nets can break the antenna rules again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc build/post_route_repair_drc.rpt -verbose 0
-}
+reroute_changed $block $before [file join [file dirname $::env(FDC_REPAIR_ODB)] 6_0_repair_drc.rpt]
 
 filler_placement $fillers
 global_connect

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set gap   [expr {round(12.0 * $dbu)}]
 set moved 0
+set strobe_loads [dict create]
 
 # A cell's first load or driver through buffers, with the buffers passed.
 proc next_cell {net direction} {
@@ -74,9 +75,32 @@ foreach macro [$block getInsts] {
         $register setLocation $x $y
         $hold_mux setLocation [expr {$x + round(16.8 * $dbu)}] $y
         incr moved
+
+        set strobe [next_cell [[$hold_mux findITerm S] getNet] driver]
+        if {$strobe eq ""} {
+            error "read_registers: no driver on [$hold_mux getName]/S"
+        }
+        dict lappend strobe_loads $strobe [list [expr {$x + round(16.8 * $dbu)}] $y]
     }
 }
+
+# Each byte's capture strobe goes to the middle of the eight multiplexers
+# that it selects.
+dict for {strobe points} $strobe_loads {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set count [llength $points]
+    $strobe setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+puts "read_registers: [dict size $strobe_loads] capture strobes placed with their bytes"
 puts "read_registers: $moved read registers placed at their pins"
 if {$moved != 8 * 64} {
     error "read_registers: expected 512 read registers, found $moved"
+}
+if {[dict size $strobe_loads] != 8 * 8} {
+    error "read_registers: expected 64 capture strobes, found [dict size $strobe_loads]"
 }

@@ -43,21 +43,8 @@ source [file join [file dirname [info script]] .. .. constraints func.sdc]
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-proc net_state {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
-    }
-    return [lsort $pins]
-}
-
-set nets_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set nets_before [$net getName] [net_state $net]
-    }
-}
+source [file join [file dirname [info script]] reroute.tcl]
+set nets_before [net_snapshot $block]
 
 remove_fillers
 
@@ -66,7 +53,6 @@ foreach inst [$block getInsts] {
     dict set insts_before [$inst getName] \
         [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -249,32 +235,7 @@ puts "timing_round: $added added, $removed removed, $resized resized, $moved mov
 # Reroute what changed
 # ------------------------------------------------------------------------------
 
-set touched 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
-        continue
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-}
-puts "timing_round: $touched nets to route again"
-
-# The global routes are made afresh for every net, and the detailed router
-# then routes the nets that have no wires and keeps the others.
-global_route
-detailed_route -output_drc $out/6_0_round_drc.rpt -verbose 0
-
-# Rerouted long nets can break the antenna rules again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $out/6_0_round_drc.rpt -verbose 0
-}
+reroute_changed $block $nets_before $out/6_0_round_drc.rpt
 
 filler_placement $fillers
 global_connect
