@@ -67,7 +67,7 @@
       "+test=arm",
       "+test=packets",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=livereset",
       "+test=traffic"
     ]
   },

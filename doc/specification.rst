@@ -386,11 +386,18 @@ shift.
 11 RTL freeze
 =============
 
-The RTL is frozen at commit d0e974b, which duplicated the Farrow output and
-rotator coefficient registers. The base layout and every later result are
-built from it, and the 137.9 MHz revision changes it only by timing ECO on
-the routed base database. A later RTL change needs a reason from a report, a
-review row or a failing test, and is recorded in the run records.
+The RTL is frozen at commit 60571bf. The base layout and every later result
+are built from it, and the 137.9 MHz revision changes it only by timing ECO
+on the routed base database. A later RTL change needs a reason from a
+report, a review row or a failing test, and is recorded in the run records.
+
+The freeze was first made at commit d0e974b (runs 13 to 17). Commit 60571bf
+changed the RTL for two reasons. Row DR-17 of the design review showed that
+a reset falling between edges changed the output ports asynchronously, so
+the reset synchronizer now takes assertion on a clock edge as well
+(section 6). Run 17's timing at 7.25 ns showed each bank's single read
+capture strobe, buffered out to 64 enables, 61 ps short, so each byte of
+the read register now has its own strobe (``fdc_read_byte``).
 
 12 Timing ECO
 =============

@@ -11,12 +11,20 @@ package fdc_tb_pkg;
   localparam int          LANES          = 4;
   localparam int          FRAC_BITS      = 6;
   localparam int          APPLY_LEAD     = 14;
-  localparam int          FIRST_OUTPUT   = 10;
+  localparam int          OUTPUT_LATENCY = 7;
   localparam logic [63:0] DELAY_MIN      = 64'd16 << 53;
   localparam logic [63:0] DELAY_MAX      = 64'd2032 << 53;
   localparam longint      RATE_MAX       = (64'sd1 <<< 58) - 64'sd1;
   localparam longint      COUNT_MODULUS  = 64'sd1 <<< 48;
   localparam longint      COUNT_HALF     = 64'sd1 <<< 47;
+
+  // Reset order in edges of the domain's own clock: the first two count from
+  // the fall, the last two from the release
+  localparam int          CLOSE_EDGE     = 2;
+  localparam int          RESET_EDGE     = 3;
+  localparam int          CAPTURE_EDGE   = 4;
+  localparam int          FIRST_ACCEPT   = 4;
+  localparam int          FIRST_OUTPUT   = CAPTURE_EDGE + OUTPUT_LATENCY;
 
   // Register map
   localparam int          ADDRESS_ID         = 'h000;

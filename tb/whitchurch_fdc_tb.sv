@@ -165,7 +165,7 @@ module whitchurch_fdc_tb;
 
     // Watchdog: about twice the edges that each test needs
     case (test_name)
-      "cfgreset":            edge_limit = 120000;
+      "cfgreset":            edge_limit = 170000;
       "workload", "resets":  edge_limit = 40000;
       default:               edge_limit = 20000;
     endcase
@@ -191,6 +191,8 @@ module whitchurch_fdc_tb;
 
   longint      abs_edge        = 0;
   longint      core_edge       = 0;
+  int          core_low_edges  = 0;
+  bit          core_settled    = 1'b0;
   longint      epoch_release   = 0;
   longint      last_core_fall  = -1000000;
   longint      last_release    = -1000000;
@@ -223,7 +225,7 @@ module whitchurch_fdc_tb;
 
   // The sample index that the next core edge captures
   function automatic longint driven_count();
-    return core_edge - 2;
+    return core_edge + 1 - CAPTURE_EDGE;
   endfunction
 
   always @(posedge clk_core) core_cycle();
@@ -232,7 +234,14 @@ module whitchurch_fdc_tb;
     int     index;
     longint launch;
     abs_edge++;
-    if (!rst_core_n)
+
+    // The logic runs on after the fall of rst_core_n until RESET_EDGE
+    launch = core_edge;
+    if (rst_core_n)
+      core_low_edges = 0;
+    else
+      core_low_edges++;
+    if (!rst_core_n && (core_low_edges >= RESET_EDGE || core_edge == 0))
       core_edge = 0;
     else
       core_edge++;
@@ -242,13 +251,18 @@ module whitchurch_fdc_tb;
     end
     index = slot(abs_edge);
 
-    // Output as launched by the previous edge
-    launch                 = rst_core_n ? core_edge - 1 : 0;
+    // Output as launched by the previous edge. Nothing is judged before the
+    // first reset has acted, since the outputs have no asynchronous clear.
     observed_valid[index]  = m_axis_tvalid;
     observed_data[index]   = m_axis_tdata;
-    observed_launch[index] = launch;
+    observed_launch[index] = core_settled ? launch : -1;
     observed_epoch[index]  = epoch_release;
-    count_at[index]        = rst_core_n ? core_edge - 3 : -1000000;
+    count_at[index]        = core_edge > 0 ? core_edge - CAPTURE_EDGE : -1000000;
+    if (core_low_edges == RESET_EDGE) begin
+      if (core_settled)
+        core_reset_fall();
+      core_settled = 1'b1;
+    end
 
     if (stretch_first >= 0 && abs_edge > stretch_first && abs_edge <= stretch_last) begin
       if (m_axis_tvalid)
@@ -420,7 +434,7 @@ module whitchurch_fdc_tb;
   function automatic logic [15:0] tap(int lane, longint sample, longint release_edge);
     if (sample < 0)
       return 16'h0000;
-    return history[lane][slot(release_edge + sample + 3)];
+    return history[lane][slot(release_edge + sample + CAPTURE_EDGE)];
   endfunction
 
   function automatic logic [23:0] model_output(Hypothesis h, longint n, longint release_edge, output bit saturated);
@@ -521,6 +535,8 @@ module whitchurch_fdc_tb;
     index    = slot(stamp);
     launch   = observed_launch[index];
     observed = observed_data[index];
+    if (launch < 0)
+      return;
     if (launch < FIRST_OUTPUT) begin
       if (observed_valid[index] !== 1'b0 || observed !== 24'h0)
         fail($sformatf("output before edge %0d: m_axis_tvalid %b m_axis_tdata %h, expected 0 and 000000",
@@ -574,7 +590,7 @@ module whitchurch_fdc_tb;
         model_load(h, load_definite, load_possible);
       gaps = '0;
       for (int k = 0; k < LANES; k++)
-        gaps[FLAG_GAP + k] = !history_valid[k][slot(release_edge + n + 3)] && h.lanes[k].enable;
+        gaps[FLAG_GAP + k] = !history_valid[k][slot(release_edge + n + CAPTURE_EDGE)] && h.lanes[k].enable;
       expected = model_output(h, n, release_edge, saturated);
       if (!first_seen) begin
         first_expected = expected;
@@ -602,7 +618,7 @@ module whitchurch_fdc_tb;
     merge_hypotheses();
     early_slot = slot(stamp - 18);
     late_slot  = slot(stamp - 1);
-    gap_slot   = slot(release_edge + n + 3);
+    gap_slot   = slot(release_edge + n + CAPTURE_EDGE);
     for (int k = 0; k < LANES; k++)
       possible_gap[FLAG_GAP + k] = !history_valid[k][gap_slot];
     flags_definite[gap_slot] |= definite_gap;
@@ -642,7 +658,7 @@ module whitchurch_fdc_tb;
   endfunction
 
   function automatic longint strobe_edge(longint release_edge, longint apply);
-    return release_edge + apply - APPLY_LEAD + 3;
+    return release_edge + apply - APPLY_LEAD + CAPTURE_EDGE;
   endfunction
 
   function automatic void model_process(ModelEvent item);
@@ -673,7 +689,7 @@ module whitchurch_fdc_tb;
             copy   = hypotheses[i].copy();
             strobe = strobe_edge(item.release_edge, item.points[j]);
             copy.pending.push_back(update);
-            copy.record_outcome(item.codes[j], strobe - 4, item.release_edge + item.points[j] + 3 + 4);
+            copy.record_outcome(item.codes[j], strobe - 4, item.release_edge + item.points[j] + CAPTURE_EDGE + 4);
             next.push_back(copy);
           end
         end
@@ -798,8 +814,10 @@ module whitchurch_fdc_tb;
 
   longint cfg_edge       = 0;
   longint cfg_resets     = 0;
+  int     cfg_low_edges  = 0;
+  bit     cfg_settled    = 1'b0;
 
-  // Both resets fall shortly after time 0, so that their asynchronous action is seen
+  // Both resets fall shortly after time 0, between clock edges
   initial begin
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
@@ -820,16 +838,17 @@ module whitchurch_fdc_tb;
   end
 
   // A reset edge never meets a clock edge, so that edge numbers are exact
-  function automatic real safe_time(real time_ns);
+  function automatic real safe_time(real time_ns, real margin = 0.5);
     real candidate;
     candidate = time_ns;
-    while (distance_to_core_edge(candidate) < 0.5 || distance_to_cfg_edge(candidate) < 0.5
-           || distance_to_core_edge(candidate + RESET_LENGTH) < 0.5
-           || distance_to_cfg_edge(candidate + RESET_LENGTH) < 0.5)
+    while (distance_to_core_edge(candidate) < margin || distance_to_cfg_edge(candidate) < margin
+           || distance_to_core_edge(candidate + RESET_LENGTH) < margin
+           || distance_to_cfg_edge(candidate + RESET_LENGTH) < margin)
       candidate += 0.25;
     return candidate;
   endfunction
 
+  // Called at the core edge after which the logic is in reset
   function automatic void core_reset_fall();
     int        mask, aborted;
     ModelEvent item;
@@ -849,7 +868,7 @@ module whitchurch_fdc_tb;
 
   function automatic void core_reset_rise();
     core_view.set(abs_edge, VIEW_RUNNING | VIEW_IN_RESET);
-    core_view.set(abs_edge + view_latency + 3, VIEW_RUNNING);
+    core_view.set(abs_edge + view_latency + CAPTURE_EDGE, VIEW_RUNNING);
   endfunction
 
   // Each pulse falls at the first safe time from fall and lasts length
@@ -858,7 +877,6 @@ module whitchurch_fdc_tb;
     start = safe_time(fall);
     #(start - $realtime);
     rst_core_n = 1'b0;
-    core_reset_fall();
     #(length);
     rst_core_n = 1'b1;
     core_reset_rise();
@@ -869,7 +887,6 @@ module whitchurch_fdc_tb;
     start = safe_time(fall);
     #(start - $realtime);
     rst_cfg_n = 1'b0;
-    cfg_reset_fall();
     #(length);
     rst_cfg_n = 1'b1;
   endtask
@@ -880,10 +897,8 @@ module whitchurch_fdc_tb;
     start = safe_time($realtime);
     #(start - $realtime);
     rst_core_n = 1'b0;
-    core_reset_fall();
     #(0.5 + real'($urandom % 8));
     rst_cfg_n = 1'b0;
-    cfg_reset_fall();
     #(length);
     rst_core_n = 1'b1;
     core_reset_rise();
@@ -963,7 +978,13 @@ module whitchurch_fdc_tb;
   function automatic void cfg_cycle();
     int unanswered;
     bit response_done;
-    if (!rst_cfg_n)
+    bit entering_reset;
+    if (rst_cfg_n)
+      cfg_low_edges = 0;
+    else
+      cfg_low_edges++;
+    entering_reset = cfg_low_edges == RESET_EDGE;
+    if (!rst_cfg_n && (cfg_low_edges >= RESET_EDGE || cfg_edge == 0))
       cfg_edge = 0;
     else
       cfg_edge++;
@@ -973,20 +994,30 @@ module whitchurch_fdc_tb;
       stop_requested = 1'b1;
     end
 
-    // Reset behaviour of the command and response ports
-    if (!rst_cfg_n || cfg_edge <= 2) begin
-      if (cmd_tready !== 1'b0)
-        fail($sformatf("cmd_tready high at config edge %0d, within the config reset", cfg_edge));
-      if (rsp_tvalid !== 1'b0)
-        fail($sformatf("rsp_tvalid high at config edge %0d, within the config reset", cfg_edge));
+    // Reset order of the command and response ports
+    if (entering_reset && cmd_tready !== 1'b0)
+      fail($sformatf("cmd_tready high at config edge %0d after the fall of rst_cfg_n, past the edge that closes the port",
+                     cfg_low_edges));
+    if (cfg_low_edges > RESET_EDGE || rst_cfg_n && cfg_edge < FIRST_ACCEPT) begin
+      if (cmd_tready !== 1'b0 || rsp_tvalid !== 1'b0 || rsp_tlast !== 1'b0 || rsp_tdata !== 32'h0)
+        fail($sformatf("config ports not in reset at %s edge %0d: cmd_tready %b rsp_tvalid %b rsp_tlast %b rsp_tdata %h",
+                       rst_cfg_n ? "release" : "reset", rst_cfg_n ? cfg_edge : cfg_low_edges,
+                       cmd_tready, rsp_tvalid, rsp_tlast, rsp_tdata));
       previous_stall = 1'b0;
       ready_wait     = 0;
       response_wait  = 0;
       drive_command(1'b0);
       return;
     end
-    if (cfg_edge == 3 && cmd_tready !== 1'b1)
-      fail("cmd_tready low at config edge 3, the first edge that can accept a command");
+
+    // Power-up state is unknown until the first reset has acted
+    if (!cfg_settled) begin
+      cfg_settled = entering_reset;
+      drive_command(1'b0);
+      return;
+    end
+    if (cfg_edge == FIRST_ACCEPT && cmd_tready !== 1'b1)
+      fail($sformatf("cmd_tready low at config edge %0d, the first edge that can accept a command", FIRST_ACCEPT));
 
     // Response stream
     response_done = 1'b0;
@@ -1032,10 +1063,12 @@ module whitchurch_fdc_tb;
     if (response_wait > READY_TIMEOUT)
       fail("a complete command got no response");
 
-    // Command stream
+    // Command stream; the domain runs on until RESET_EDGE after the fall
     if (cmd_tvalid && cmd_tready === 1'b1)
       accept_word();
-    drive_command(1'b1);
+    if (entering_reset)
+      cfg_reset_fall();
+    drive_command(rst_cfg_n);
     drive_ready();
   endfunction
 
@@ -1091,7 +1124,8 @@ module whitchurch_fdc_tb;
       rsp_tready <= 1'b1;
   endfunction
 
-  // The router drops its partial packets and the bench forgets every answer in flight
+  // Called at the config edge after which the logic is in reset. The router
+  // drops its partial packets and the bench forgets every answer in flight.
   function automatic void cfg_reset_fall();
     int mask;
     cfg_resets++;
@@ -1131,18 +1165,43 @@ module whitchurch_fdc_tb;
     end
   endfunction
 
-  // Asynchronous assertion: the outputs fall at once
-  always @(negedge rst_cfg_n) begin
-    #0.2;
-    if (!rst_cfg_n && (cmd_tready !== 1'b0 || rsp_tvalid !== 1'b0))
-      fail("cmd_tready or rsp_tvalid still high after rst_cfg_n fell");
-  end
+  // ===========================================================================
+  // Output ports change only at a rising edge of their own clock
+  // ===========================================================================
 
-  always @(negedge rst_core_n) begin
-    #0.2;
-    if (!rst_core_n && (m_axis_tvalid !== 1'b0 || m_axis_tdata !== 24'h0))
-      fail("m_axis_tvalid or m_axis_tdata not cleared at once by rst_core_n");
-  end
+  // The gate-level runs take their cells from Liberty without delay, so a
+  // registered output moves in the time step of its clock edge there too. Any
+  // later change is an asynchronous path to the port, such as a reset clearing
+  // an output register between edges.
+  localparam real PORT_WINDOW = 0.0;
+
+  realtime core_rise = -1.0;
+  realtime cfg_rise  = -1.0;
+
+  always @(posedge clk_core) core_rise = $realtime;
+  always @(posedge clk_cfg)  cfg_rise  = $realtime;
+
+  function automatic void port_moved(string port, string clock, realtime rise);
+    if ($realtime == 0.0)
+      return;
+    if (rise < 0.0)
+      fail($sformatf("%s changed at %0.3f ns, before the first rising edge of %s", port, $realtime, clock));
+    else if ($realtime - rise > PORT_WINDOW)
+      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of %s", port, $realtime,
+                     $realtime - rise, clock));
+  endfunction
+
+  always @(m_axis_tvalid) port_moved("m_axis_tvalid", "clk_core", core_rise);
+  always @(m_axis_tdata)  port_moved("m_axis_tdata", "clk_core", core_rise);
+  always @(cmd_tready)    port_moved("cmd_tready", "clk_cfg", cfg_rise);
+  always @(rsp_tvalid)    port_moved("rsp_tvalid", "clk_cfg", cfg_rise);
+  always @(rsp_tdata)     port_moved("rsp_tdata", "clk_cfg", cfg_rise);
+  always @(rsp_tlast)     port_moved("rsp_tlast", "clk_cfg", cfg_rise);
+
+  // The RTL ties scan_out low; stitched netlists drive it from the chain ends,
+  // chains 0 to 5 on clk_core and 6 and 7 on clk_cfg
+  always @(scan_out[5:0]) port_moved("scan_out[5:0]", "clk_core", core_rise);
+  always @(scan_out[7:6]) port_moved("scan_out[7:6]", "clk_cfg", cfg_rise);
 
   // ===========================================================================
   // Response judge
@@ -1503,8 +1562,8 @@ module whitchurch_fdc_tb;
       foreach (item.points[j]) begin
         if (strobe_edge(epoch_release, item.points[j]) - 3 < done_first)
           done_first = strobe_edge(epoch_release, item.points[j]) - 3;
-        if (epoch_release + item.points[j] + 3 > done_last)
-          done_last = epoch_release + item.points[j] + 3;
+        if (epoch_release + item.points[j] + CAPTURE_EDGE > done_last)
+          done_last = epoch_release + item.points[j] + CAPTURE_EDGE;
       end
       arm_state.set(unit.last_edge, 1 << ARM_PENDING);
       arm_state.set(done_first, (1 << ARM_PENDING) | (1 << ARM_IDLE));
@@ -1821,7 +1880,7 @@ module whitchurch_fdc_tb;
       return;
     start_case(case_length);
     if (name == "workload") begin
-      stretch_first = epoch_release + 3 + FIRST_OUTPUT + 100;
+      stretch_first = epoch_release + FIRST_OUTPUT + 100;
       stretch_last  = stretch_first + 12000;
     end
     run_script(1'b0, marker);
@@ -1832,7 +1891,7 @@ module whitchurch_fdc_tb;
       if (case_shift_early == 0 || case_shift_late == 0)
         fail("the workload output also matches one cycle early or late, so the latency is not pinned");
       else
-        $display("FIGURE output_latency_cycles %0d", FIRST_OUTPUT - 3);
+        $display("FIGURE output_latency_cycles %0d", FIRST_OUTPUT - CAPTURE_EDGE);
     end
   endtask
 
@@ -1844,7 +1903,7 @@ module whitchurch_fdc_tb;
   task automatic cfg_reset_in_cycle(longint count);
     real fall;
     wait_until_count(count + 1);
-    if (core_edge != count + 3) begin
+    if (core_edge != count + CAPTURE_EDGE) begin
       fail($sformatf("bench: core cycle of count %0d already passed", count));
       return;
     end
@@ -1855,7 +1914,7 @@ module whitchurch_fdc_tb;
       cfg_reset_at(fall, RESET_LENGTH);
       begin
         #(fall - $realtime + 0.05);
-        if (rst_cfg_n || core_edge != count + 3)
+        if (rst_cfg_n || core_edge != count + CAPTURE_EDGE)
           fail($sformatf("bench: config reset missed the core cycle of count %0d", count));
       end
     join
@@ -1887,7 +1946,8 @@ module whitchurch_fdc_tb;
       fail("case cfgreset has no CFG_RESET entry");
       return;
     end
-    for (longint j = marker - APPLY_LEAD - 6; j <= marker - APPLY_LEAD + 2; j++)
+    // The reset takes effect RESET_EDGE config edges after its fall
+    for (longint j = marker - APPLY_LEAD - 6 - RESET_EDGE * cfg_in_core; j <= marker - APPLY_LEAD + 2; j++)
       offsets.push_back(j);
     for (longint j = marker - 6; j <= marker + 2; j++)
       offsets.push_back(j);
@@ -2324,8 +2384,9 @@ module whitchurch_fdc_tb;
       send_read_expect(ADDRESS_ID, STATUS_OK, ID_VALUE, 32'hffff_ffff);
       wait_cfg_edges(4);
       hold_valid_in_reset = 1'b0;
-      if (first_accept_edge != 3)
-        fail($sformatf("the first command word after the config reset was taken at config edge %0d, not 3", first_accept_edge));
+      if (first_accept_edge != FIRST_ACCEPT)
+        fail($sformatf("the first command word after the config reset was taken at config edge %0d, not %0d",
+                       first_accept_edge, FIRST_ACCEPT));
       read_shadows_zero();
       send_read_expect(ADDRESS_ARM_STATUS, STATUS_OK, ARM_IDLE, 32'hffff_ffff);
       sync_commands();
@@ -2372,6 +2433,127 @@ module whitchurch_fdc_tb;
       send(unit);
       send_read(ADDRESS_COUNT_LO, 1);
       sync_commands();
+    end
+    random_state(200);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Each reset alone in live traffic, clear of every clock edge
+  // ---------------------------------------------------------------------------
+
+  localparam real EDGE_CLEARANCE = 1.0;
+
+  // Fall and release both at least EDGE_CLEARANCE from every edge of both clocks
+  function automatic real clear_fall(real earliest, real spread);
+    return safe_time(earliest + real'($urandom % 1000) * spread / 1000.0, EDGE_CLEARANCE);
+  endfunction
+
+  task automatic live_core_reset();
+    lane_state_t values [LANES];
+    longint      apply;
+    real         fall;
+    for (int k = 0; k < LANES; k++) begin
+      values[k]        = random_lane(1'b0);
+      values[k].enable = 1'b1;
+      gap_percent[k]   = 0;
+    end
+    program_update(values, 4'hf, 200, apply);
+    wait_until_count(apply + 40);
+
+    // Samples stream, the output is valid and reads cross the reset
+    fall = clear_fall($realtime, core_period);
+    fork
+      core_reset_at(fall, RESET_LENGTH);
+      begin
+        #(fall - $realtime - 0.05);
+        if (m_axis_tvalid !== 1'b1)
+          fail("bench: m_axis_tvalid was low when rst_core_n fell");
+      end
+      repeat (8) begin
+        random_read();
+        wait_cfg_edges(1 + $urandom % 3);
+      end
+    join
+    sync_commands();
+
+    // x(0) is the sample captured at CAPTURE_EDGE after the release
+    core_state_after_reset();
+    first_sample_update();
+  endtask
+
+  // Place 0: inside a multi-word WRITE. Place 1: inside a held READ response.
+  // Place 2: inside a long packet's discard while its ERROR response is held,
+  // so that cmd_tready and the response are both up at the fall.
+  task automatic live_cfg_reset(int place);
+    CommandUnit unit;
+    int         lane;
+    real        fall;
+    lane = $urandom % LANES;
+    case (place)
+      0: begin
+        unit = make_unit('{command_header(OPCODE_WRITE, ADDRESS_LANE + LANE_STRIDE * lane, 4),
+                           32'($urandom), 32'($urandom), 32'($urandom), 32'($urandom)});
+        send(unit);
+        while (unit.accepted < 2)
+          next_cfg_edge();
+      end
+      1: begin
+        write_lane(lane, random_lane(1'b0));
+        sync_commands();
+        response_allowance = 2;
+        send_read(ADDRESS_LANE + LANE_STRIDE * lane, 4);
+        while (!(rsp_tvalid === 1'b1 && response_words.size() == 2))
+          next_cfg_edge();
+      end
+      default: begin
+        response_allowance = 0;
+        unit = new();
+        unit.add(command_header(OPCODE_WRITE, ADDRESS_LANE + LANE_STRIDE * lane, 1), 1'b0);
+        for (int i = 0; i < 6; i++)
+          unit.add(32'($urandom), i == 5);
+        unit.malformed    = 1'b1;
+        unit.error_opcode = OPCODE_WRITE;
+        send(unit);
+        while (!(rsp_tvalid === 1'b1 && unit.accepted >= 3))
+          next_cfg_edge();
+      end
+    endcase
+
+    // The next command waits through the reset for the first edge that can take it
+    fall = clear_fall($realtime + 0.9, 7.0);
+    fork
+      cfg_reset_at(fall, RESET_LENGTH);
+      begin
+        #(fall - $realtime - 0.05);
+        if (place != 1 && cmd_tready !== 1'b1 || place != 0 && rsp_tvalid !== 1'b1)
+          fail($sformatf("bench: the config reset missed place %0d", place));
+        #0.1;
+        hold_valid_in_reset = 1'b1;
+        send_read_expect(ADDRESS_ID, STATUS_OK, ID_VALUE, 32'hffff_ffff);
+      end
+    join
+    response_allowance = -1;
+    wait_cfg_edges(FIRST_ACCEPT + 1);
+    hold_valid_in_reset = 1'b0;
+    if (first_accept_edge != FIRST_ACCEPT)
+      fail($sformatf("the first command word after the config reset was taken at config edge %0d, not %0d",
+                     first_accept_edge, FIRST_ACCEPT));
+
+    // Cleared shadows, an idle update state and a working parser
+    read_shadows_zero();
+    send_read_expect(ADDRESS_ARM_STATUS, STATUS_OK, ARM_IDLE, 32'hffff_ffff);
+    write_lane(lane, random_lane(1'b0));
+    send_read(ADDRESS_LANE + LANE_STRIDE * lane, 4);
+    send_read(ADDRESS_LANE + LANE_STRIDE * lane + 4, 4);
+    sync_commands();
+  endtask
+
+  task automatic test_livereset();
+    reset_both(RESET_LENGTH);
+    for (int round = 0; round < 2; round++) begin
+      live_core_reset();
+      for (int place = 0; place < 3; place++)
+        live_cfg_reset(place);
     end
     random_state(200);
   endtask
@@ -2472,7 +2654,7 @@ module whitchurch_fdc_tb;
   initial begin
     wait_start();
     if (!(test_name inside {"stream", "workload", "update", "frac", "limits", "gaps", "cfgreset", "arm", "packets",
-                            "resets", "traffic"}))
+                            "resets", "livereset", "traffic"}))
       fail($sformatf("no test named %s", test_name));
   end
 
@@ -2512,6 +2694,14 @@ module whitchurch_fdc_tb;
     wait_start();
     if (test_name == "resets") begin
       test_resets();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait_start();
+    if (test_name == "livereset") begin
+      test_livereset();
       test_done = 1'b1;
     end
   end
