@@ -10,7 +10,7 @@ Whitchurch-FDC design review
 The plan was reviewed against the requirements by reading, with concrete
 cases worked through it: ordinary operation, limits, errors and mode changes,
 and the area, timing and floorplan budgets. A second reading of the plan
-added rows DR-15 and DR-16. Each row below gives the failing case, its
+added rows DR-15 to DR-17. Each row below gives the failing case, its
 severity, the fix now in the specification, and the bench run, proof or flow
 run that covers it. Bench runs are named by their plusargs.
 
@@ -64,4 +64,10 @@ DR-16   serious   The strobe fires and the done level rises and falls    Applied
                   while the config side is in reset; after release it    the core (UPDATE_OUTCOME), read by snapshot; the    read after each reset)
                   can only report the update as dropped although the     config side keeps only pending and aborted.
                   lanes run on the new values.
+DR-17   serious   rst_core_n falling 1 ns before a clk_core edge         Both edges of each reset are sampled by a           bench ``test=livereset`` and the
+                  cleared m_axis_tvalid and m_axis_tdata through the     three-flop synchronizer. The ports close at the     port edge check in every run
+                  asynchronous reset, inside the mapper's 3.75 ns        second edge and the logic clears at the third, so   (commit 88b8250; on the RTL of
+                  window, so old and cleared bits could be taken with    every output changes on its own clock's edge and    d3c35e9 the test reports 20 edge
+                  TVALID high; rst_cfg_n did the same to rsp_* and       cmd_tready never completes a word into a parser     errors on cmd_tready, rsp_* and
+                  cmd_tready.                                            that is clearing (commit 60571bf).                  m_axis_*)
 ======  ========  =====================================================  ==================================================  ====================================

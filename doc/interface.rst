@@ -360,5 +360,8 @@ Reset              Effect
 
 Edges of ``clk_cfg`` are numbered from the release as for the core. The
 first command word can be accepted at edge 4, as the first sample is at edge 4
-of ``clk_core`` (section 2.1). The router must reset its own partial command
-and response packets with ``rst_cfg_n``.
+of ``clk_core`` (section 2.1). A command whose last word is taken at edge 1 or 2
+after ``rst_cfg_n`` falls takes effect, but its response is lost, and an ARM
+taken there may raise the arm request for one cycle and be applied as in
+section 5.2. The router must reset its own partial command and response
+packets with ``rst_cfg_n``.
