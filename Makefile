@@ -233,23 +233,75 @@ checks-fail: place
 
 HANDOFF := build/handoff
 
+# Views of one revision, each from its own final database: $(1) results
+# folder, $(2) views folder, $(3) clk_core period (ns). The wires are
+# extracted once, as the flow extracts them (typical nominal, slow and fast
+# 12% above and below), then each timing view is written in a session of
+# its own and each mode's constraints with all three corners loaded.
+define handoff_views
+	mkdir -p $(2)
+	rm -f $(2)/whitchurch_fdc*
+	FDC_EXTRACT_ODB=$(1)/6_final.odb FDC_EXTRACT_STEM=$(2)/whitchurch_fdc $(EXTRACT) > $(2)/extract.log
+	mv $(2)/whitchurch_fdc_nominal.spef $(2)/whitchurch_fdc_typ.spef
+	for corner in slow typ fast; do \
+	    FDC_CORE_PERIOD=$(3) FDC_HANDOFF_ODB=$(1)/6_final.odb FDC_HANDOFF_CORNER=$$corner FDC_HANDOFF_DIR=$(2) \
+	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(2)/$$corner.log || exit 1; \
+	done
+	for mode in func shift; do \
+	    FDC_CORE_PERIOD=$(3) FDC_HANDOFF_ODB=$(1)/6_final.odb FDC_HANDOFF_MODE=$$mode FDC_HANDOFF_DIR=$(2) \
+	        openroad -no_init -exit -threads $(CORES) scripts/handoff_sdc.tcl > $(2)/sdc_$$mode.log || exit 1; \
+	done
+	cp $(1)/6_final.gds $(2)/whitchurch_fdc.gds
+endef
+
 # One folder for each revision: base (7.5 ns) and eco (7.25 ns)
 handoff: close
-	mkdir -p $(HANDOFF)/base
-	for corner in slow typ fast; do \
-	    FDC_HANDOFF_ODB=$(RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner FDC_HANDOFF_DIR=$(HANDOFF)/base \
-	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(HANDOFF)/base/$$corner.log || exit 1; \
-	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/base/whitchurch_fdc.gds
+	$(call handoff_views,$(RESULTS),$(HANDOFF)/base,7.5)
 
 handoff-eco: eco
-	mkdir -p $(HANDOFF)/eco
-	for corner in slow typ fast; do \
-	    FDC_CORE_PERIOD=7.25 FDC_HANDOFF_ODB=$(ECO_RESULTS)/6_final.odb FDC_HANDOFF_CORNER=$$corner \
-	    FDC_HANDOFF_DIR=$(HANDOFF)/eco \
-	        openroad -no_init -exit -threads $(CORES) scripts/handoff.tcl > $(HANDOFF)/eco/$$corner.log || exit 1; \
+	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,7.25)
+
+# The views read back: $(1) views folder, $(2) results folder, $(3)
+# sign-off's timing folder, $(4) clk_core period (ns). Each mode's SDC is
+# read in plain sta with the hand-off netlist, and must give the same port
+# figures as the project's SDC on the final database, without a warning.
+# Then each corner's timing view, and the LEF, are read in a fresh session
+# under tests/cases/handoff_top.v and compared with sign-off's port
+# figures (scripts/handoff_readback.tcl states the tolerances), into
+# $(1)/readback.txt.
+define handoff_readback
+	rm -f $(1)/readback* $(1)/sdc_ports_*
+	for mode in func shift; do \
+	    FDC_HANDOFF_DIR=$(1) FDC_HANDOFF_MODE=$$mode FDC_HANDOFF_SDC=handoff \
+	        sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(1)/sta_handoff_$$mode.log 2>&1 && \
+	    FDC_HANDOFF_DIR=$(1) FDC_HANDOFF_MODE=$$mode FDC_HANDOFF_SDC=project FDC_HANDOFF_ODB=$(2)/6_final.odb \
+	    FDC_CORE_PERIOD=$(4) openroad -no_init -exit -threads $(CORES) scripts/handoff_sta.tcl \
+	        > $(1)/sta_project_$$mode.log 2>&1 && \
+	    ! grep -i -E 'warning|error' $(1)/sta_handoff_$$mode.log && \
+	    grep -E '^(==|\(|worst)' $(1)/sta_handoff_$$mode.log > $(1)/sdc_ports_handoff_$$mode.txt && \
+	    grep -E '^(==|\(|worst)' $(1)/sta_project_$$mode.log > $(1)/sdc_ports_project_$$mode.txt && \
+	    test $$(grep -c '^(' $(1)/sdc_ports_handoff_$$mode.txt) -eq 36 && \
+	    diff $(1)/sdc_ports_handoff_$$mode.txt $(1)/sdc_ports_project_$$mode.txt || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/eco/whitchurch_fdc.gds
+	status=0; \
+	for corner in slow typ fast; do \
+	    FDC_HANDOFF_DIR=$(1) FDC_HANDOFF_CORNER=$$corner FDC_SIGNOFF_TIMING=$(3) FDC_CORE_PERIOD=$(4) \
+	        openroad -no_init -exit -threads $(CORES) scripts/handoff_readback.tcl \
+	        > $(1)/readback_$$corner.log 2>&1 || status=1; \
+	done; \
+	cat $(1)/readback_slow.txt $(1)/readback_typ.txt $(1)/readback_fast.txt > $(1)/readback.txt || status=1; \
+	cat $(1)/readback.txt; \
+	grep -h -E '^handoff_readback: (PASS|FAIL)|^Error' $(1)/readback_*.log; \
+	exit $$status
+endef
+
+.PHONY: handoff-check handoff-check-eco
+
+handoff-check:
+	$(call handoff_readback,$(HANDOFF)/base,$(RESULTS),build/signoff/whitchurch_fdc/timing,7.5)
+
+handoff-check-eco:
+	$(call handoff_readback,$(HANDOFF)/eco,$(ECO_RESULTS),build/signoff/whitchurch_fdc_eco/timing,7.25)
 
 # ------------------------------------------------------------------------------
 # Sign-off

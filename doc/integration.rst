@@ -74,3 +74,138 @@ and fast corners, the netlist and the resolved functional SDC of its
 revision. The ECO revision differs from the base only in the cells that
 its timing round resized, added or removed, and in the wires of the nets
 that those cells touch.
+
+5 Hand-off views
+================
+
+``make handoff`` writes the base revision's views into ``build/handoff/base``
+from the base's final database, and ``make handoff-eco`` writes the ECO
+revision's into ``build/handoff/eco`` from its own, at 7.25 ns. The ECO
+recipe is the base's with the ECO revision's period and results folder,
+and it has not been run, since that database does not exist yet. Each
+folder holds the files listed in the table below.
+
+=================================  ===============  ===============================================
+File                               Corner or mode   Written by
+=================================  ===============  ===============================================
+``whitchurch_fdc.gds``             --               copy of the final GDS
+``whitchurch_fdc.lef``             --               ``write_abstract_lef``, mended (5.1)
+``whitchurch_fdc.v``               --               ``write_verilog``, fill cells left out
+``whitchurch_fdc_CORNER.lib``      slow, typ, fast  ``write_timing_model``, a session each (5.2)
+``whitchurch_fdc_CORNER.spef``     slow, typ, fast  ``flow/hooks/extract_corners.tcl``
+``whitchurch_fdc_MODE.sdc``        func, shift      ``write_sdc`` of the project's SDC (5.3)
+=================================  ===============  ===============================================
+
+The corners are sign-off's. Slow is 1.08 V at 125 C with 1.12 times the
+nominal wire capacitance, typical 1.20 V at 25 C, and fast 1.32 V at -40 C
+(the SRAM's view at -55 C) with 0.88 times the capacitance. The wires are
+extracted once with the kit's rules, in a session of their own.
+
+5.1 Abstract
+------------
+
+The LEF blocks Metal1 to Metal5 over the whole outline, which covers the
+keep-out and the database's routing obstructions on Metal1 to Metal3.
+TopMetal2 is free. Two things that ``write_abstract_lef`` leaves wrong are
+mended. It blocks TopMetal1 over the supply straps, where the chip's
+TopMetal2 grid lands, so TopMetal1 is blocked only between and beyond
+them. Its pins carry no antenna areas, so each signal pin is given the
+gate or diffusion area of the cells on its net, from the kit's cell LEF.
+The metal area of the block's own wire on each port net is not given.
+
+5.2 Timing views
+----------------
+
+Each Liberty is written from the functional constraints with propagated
+clocks, in a session that holds its corner alone, so that no corner takes
+another's clock-to-output delays. The constraints are read without their
+driving cell, which the tool would otherwise count into every arc, so each
+clock pin is taken with a sharp edge. The clock pins carry the tree's
+latency, 2.01 to 2.64 ns for ``clk_core`` at the slow corner (run 17,
+base).
+
+Three things are not in the views. They carry no on-chip variation, since
+``write_timing_model`` sets the derates aside, so their setup and hold
+values are nominal and the chip's own derates reach only the
+clock-to-output arcs. Each output has one clock-to-output delay per edge,
+the latest, and ``cmd_tready`` also changes 0.50 ns earlier than that at
+the slow corner (run 17, base), which the chip's hold check on it must
+allow for. The shift mode is left out, and the scan ports are timed in
+shift with the netlist, the SPEF and ``whitchurch_fdc_shift.sdc``.
+
+5.3 Constraints
+---------------
+
+Each mode's SDC is the project's, read on the final database with all
+three corners and their wires loaded and written back by ``write_sdc``. It
+sources nothing, and every budget is a plain number. Each port delay
+counts from the register clock pin that lies nearest the clock's mean
+arrival at all three corners together, which for run 17's base is
+``u_lane2/u_farrow/mu_stage[3][4]`` for ``clk_core`` and
+``u_lane_regs3/gen_word[2].value[31]`` for ``clk_cfg``. Sign-off picks the
+nearest at each corner alone, and its port arrivals differ from these by
+1.5 ps at most (run 17, base).
+
+5.4 Read-back
+-------------
+
+``make handoff-check`` (``make handoff-check-eco`` for the ECO revision)
+reads the views back and fails on an error or on a difference over its
+tolerance. Each mode's SDC is read in plain ``sta`` with the hand-off
+netlist and SPEF and must give, without a warning, the same worst slacks
+and the same port arrivals and required times as the project's SDC on the
+final database. For run 17's base both give sign-off's worst functional
+slacks, 0.189 ns of setup and 0.034 ns of hold. Each timing view and the LEF are then read in
+a fresh OpenROAD session under ``tests/cases/handoff_top.v``, whose ports
+are the block's, with ``tests/cases/handoff_top.sdc``. The LEF is checked
+against the floorplan of the specification (section 9), and each port's
+figures through the view are compared with those of sign-off's port
+report, into ``readback.txt``.
+
+Each figure counts from the clock's edge at the top's clock port. Setup is
+the latest input arrival that the block captures, hold the earliest input
+change that it tolerates, and the output figures are the latest and
+earliest output change. The table below gives, for each corner and
+figure, the port nearest its tolerance for run 17's base, in ns.
+
+======  ==========  =====================  ======  ========  ==========  =========
+Corner  Figure      Port                   View    Sign-off  Difference  Tolerance
+======  ==========  =====================  ======  ========  ==========  =========
+slow    setup       ``scan_in[6]``         -0.406    -0.287       0.119      0.429
+slow    hold        ``cmd_tvalid``          0.957     1.218       0.261      0.457
+slow    output_max  ``rsp_tdata[13]``       3.069     3.228       0.158      0.200
+slow    output_min  ``cmd_tready``          3.787     3.285      -0.502         --
+typ     setup       ``scan_in[6]``         -0.342    -0.238       0.104      0.349
+typ     hold        ``s2_axis_tdata[10]``   0.659     0.834       0.175      0.399
+typ     output_max  ``scan_out[1]``         2.304     2.375       0.071      0.200
+typ     output_min  ``cmd_tready``          2.313     2.002      -0.310         --
+fast    setup       ``cmd_tdata[29]``       1.044     1.172       0.128      0.340
+fast    hold        ``s2_axis_tdata[10]``   0.485     0.593       0.107      0.338
+fast    output_max  ``scan_out[4]``         1.655     1.693       0.038      0.200
+fast    output_min  ``cmd_tready``          1.510     1.308      -0.202         --
+======  ==========  =====================  ======  ========  ==========  =========
+
+The difference is sign-off's figure less the view's. It has two known
+causes. The views have no derates, and they take the clock pins with a
+sharp edge, while sign-off drives them through ``sg13g2_buf_2``, whose
+slope adds up to 0.16 ns of latency at the slow corner (run 17, base). The
+latest output change must therefore agree within 0.20 ns either way. An
+input's path through the block is at most its clock's latency L plus its
+figure, so an input may be looser in the view by 0.20 ns plus 5% of twice
+L and its figure. Sign-off's report keeps only the worst path into each
+endpoint, so an input's figure there can come from a shorter path than
+the port's worst, and an input may be stricter in the view by any amount.
+For run 17's base, 31 or 32 setup figures at each corner are stricter in
+the view, those of the command data by up to 3.2 ns at the slow corner. The earliest output change is
+listed and not judged.
+
+Some figures were not compared. About a third of the inputs start no
+endpoint's worst path in sign-off's report and so have no sign-off figure
+(34 setup and 32 hold figures for run 17's base, among them
+``s2_axis_tdata``, ``s3_axis_tdata``, ``cmd_tlast`` and ``rsp_tready``).
+The resets, which only a ``set_max_delay`` bound constrains, have a setup
+arc in the views but no port delay, and ``scan_en`` and ``scan_mode``,
+which case analysis holds, have no arcs. Neither was compared, nor were
+the clock pins' latency arcs, the pin capacitances or the shift mode. The
+GDS is a copy of the final one and was not read back, and the netlist and
+SPEF were read only by the SDC's check.

@@ -1,0 +1,420 @@
+# ==============================================================================
+# handoff_readback.tcl : hand-off views under a test top, against sign-off
+# ==============================================================================
+
+# usage: openroad -no_init -exit handoff_readback.tcl
+#   FDC_HANDOFF_DIR     folder of the views
+#   FDC_HANDOFF_CORNER  slow, typ or fast
+#   FDC_SIGNOFF_TIMING  sign-off's timing folder, whose func/CORNER/ holds
+#                       effective.sdc and sta.tsv
+#   FDC_CORE_PERIOD     7.25 for the ECO revision; the base's 7.5 without it
+#
+# Writes readback_CORNER.tsv, one row for each port figure, and
+# readback_CORNER.txt, the worst row of each figure, into the views folder,
+# and exits with status 1 on any failure. The typical session also checks
+# the LEF.
+
+set views    [file normalize $::env(FDC_HANDOFF_DIR)]
+set corner   $::env(FDC_HANDOFF_CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set root     [file normalize [file join [file dirname [info script]] ..]]
+set failures {}
+
+set pvts [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
+set signoff [file normalize $::env(FDC_SIGNOFF_TIMING)]/func/[dict get $pvts $corner]
+
+# ------------------------------------------------------------------------------
+# Views under the test top
+# ------------------------------------------------------------------------------
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $views/whitchurch_fdc.lef
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $pvts $corner].lib
+read_liberty $views/whitchurch_fdc_$corner.lib
+read_verilog $root/tests/cases/handoff_top.v
+link_design handoff_top
+read_sdc $root/tests/cases/handoff_top.sdc
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+
+# Against the specification's floorplan, section 9
+if {$corner eq "typ"} {
+    set master [[ord::get_db] findMaster whitchurch_fdc]
+    set units  [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    set side   [expr {$height / 5}]
+    set keepout [list [expr {$width - $side}] [expr {$height - $side}] $width $height]
+
+    # Pins and supply straps
+    set straps {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            foreach box $boxes {
+                if {[lindex $box 0] ne "TopMetal1"} {
+                    lappend failures "lef: supply pin $name on [lindex $box 0]"
+                }
+                lappend straps $box
+            }
+            continue
+        }
+        if {[string match {s[0-3]_axis_*} $name]} {
+            set edge west
+        } elseif {[string match {m_axis_*} $name]} {
+            set edge east
+        } else {
+            set edge south
+        }
+        if {![llength $boxes]} {
+            lappend failures "lef: pin $name has no shape"
+        }
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            switch $edge {
+                west  { set touches [expr {$x0 == 0}] }
+                east  { set touches [expr {$x1 == $width}] }
+                south { set touches [expr {$y0 == 0}] }
+            }
+            if {!$touches || $layer ni {Metal2 Metal3 Metal4 Metal5}} {
+                lappend failures "lef: pin $name on $layer off the $edge edge"
+            }
+        }
+    }
+    if {[llength $straps] < 2} {
+        lappend failures "lef: no supply straps"
+    }
+
+    # Obstructions
+    set covered {}
+    foreach box [$master getObstructions] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "TopMetal2"} {
+            lappend failures "lef: obstruction on $layer"
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        lassign $keepout k0 l0 k1 l1
+        if {$x0 <= $k0 && $y0 <= $l0 && $x1 >= $k1 && $y1 >= $l1} {
+            lappend covered $layer
+        }
+        foreach strap $straps {
+            lassign $strap strap_layer s0 t0 s1 t1
+            if {$strap_layer eq $layer && $x0 < $s1 && $s0 < $x1 && $y0 < $t1 && $t0 < $y1} {
+                lappend failures "lef: $layer obstruction over a supply strap at x [expr {$s0 / $units}]"
+            }
+        }
+    }
+    foreach layer {Metal1 Metal2 Metal3} {
+        if {$layer ni $covered} {
+            lappend failures "lef: keep-out open on $layer"
+        }
+    }
+
+    # Antenna areas, read from the text
+    set lef [open $views/whitchurch_fdc.lef r]
+    set pin ""
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
+            set direction ""
+            set kinds {}
+        }
+        regexp {^\s+DIRECTION\s+(\S+)} $line -> direction
+        if {[regexp {^\s+(ANTENNAGATEAREA|ANTENNADIFFAREA)\s} $line -> kind]} {
+            lappend kinds $kind
+        }
+        if {[regexp {^\s+END\s+(\S+)$} $line -> ended] && $ended eq $pin} {
+            set wanted [dict get [dict create INPUT ANTENNAGATEAREA OUTPUT ANTENNADIFFAREA INOUT ""] $direction]
+            if {$wanted ne "" && $wanted ni $kinds} {
+                lappend failures "lef: pin $pin has no antenna area"
+            }
+            set pin ""
+        }
+    }
+    close $lef
+    puts "handoff_readback: lef [llength [$master getMTerms]] pins, [llength $straps] supply straps,\
+          keep-out blocked on [lsort -unique $covered]"
+}
+set lef_failures [llength $failures]
+
+# ------------------------------------------------------------------------------
+# Sign-off's port figures
+# ------------------------------------------------------------------------------
+
+# Periods, uncertainties, derates and budgets from sign-off's effective.sdc,
+# read in an interpreter that knows only those commands
+set reader [interp create -safe]
+foreach kind {ports pins clocks} {
+    $reader eval [list proc get_$kind {args} {return [string trim [lindex $args end] "{}"]}]
+}
+$reader eval {
+    proc unknown {args} {}
+    proc option {words name} {
+        set at [lsearch -exact $words $name]
+        expr {$at < 0 ? "" : [lindex $words $at+1]}
+    }
+    proc create_clock {args} {
+        set ::period([option $args -name]) [option $args -period]
+    }
+    proc set_clock_uncertainty {args} {
+        set side [expr {"-setup" in $args ? "max" : "min"}]
+        set ::uncertainty([lindex $args end],$side) [lindex $args end-1]
+    }
+    proc set_timing_derate {args} {
+        set ::derate([expr {"-early" in $args ? "early" : "late"}]) [lindex $args end]
+    }
+    proc set_input_delay {args} {
+        set side [expr {"-max" in $args ? "max" : "min"}]
+        set ::budget([lindex $args end],$side) [lindex $args 0]
+        set ::clock([lindex $args end]) [option $args -clock]
+    }
+    interp alias {} set_output_delay {} set_input_delay
+}
+if {![file exists $signoff/effective.sdc] || ![file exists $signoff/sta.tsv]} {
+    puts "Error: no sign-off timing report in $signoff"
+    exit 1
+}
+$reader invokehidden source $signoff/effective.sdc
+foreach array {period uncertainty derate budget clock} {
+    set $array [$reader eval [list array get $array]]
+}
+interp delete $reader
+
+# Reference arrivals and endpoint slacks from sta.tsv
+set arrival [dict create]
+set reported [dict create]
+set tsv [open $signoff/sta.tsv r]
+while {[gets $tsv line] >= 0} {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+        reference {
+            dict set arrival [lindex $fields 1] [lindex $fields 3]
+        }
+        slack {
+            lassign $fields - side role top value end start
+            if {$role in {setup hold}} {
+                set key [list $start $role]
+            } elseif {$role in {"output setup" "output hold"} && $top} {
+                set key [list $end $role]
+            } else {
+                continue
+            }
+            if {![dict exists $reported $key] || $value < [dict get $reported $key]} {
+                dict set reported $key $value
+            }
+        }
+    }
+}
+close $tsv
+
+# ------------------------------------------------------------------------------
+# Port figures
+# ------------------------------------------------------------------------------
+
+# Each figure counts from the clock's edge at the top's clock port, as
+# sign-off's do from the block's. Sign-off's port delays count from its
+# reference register, whose late and early arrivals are its midway arrival
+# scaled by the derates.
+proc number {value} {
+    if {$value eq ""} {
+        return -
+    }
+    format %.3f $value
+}
+
+proc slack_of {object side} {
+    set value [get_property $object slack_$side]
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        return ""
+    }
+    return $value
+}
+
+proc reported_slack {port role} {
+    if {![dict exists $::reported [list $port $role]]} {
+        return ""
+    }
+    dict get $::reported [list $port $role]
+}
+
+# Figures of each port
+set late_share  [expr {2 * [dict get $derate late]  / ([dict get $derate late] + [dict get $derate early])}]
+set early_share [expr {2 * [dict get $derate early] / ([dict get $derate late] + [dict get $derate early])}]
+set rows {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {![dict exists $clock $name] || [dict exists $period $name]} {
+        continue
+    }
+    set clk    [dict get $clock $name]
+    set cycle  [dict get $period $clk]
+    set late   [expr {[dict get $arrival $clk] * $late_share}]
+    set early  [expr {[dict get $arrival $clk] * $early_share}]
+    set setup_margin [dict get $uncertainty $clk,max]
+    set hold_margin  [dict get $uncertainty $clk,min]
+    set top_cycle [get_property [get_clocks $clk] period]
+
+    if {[get_property $port direction] eq "input"} {
+        set pin [get_pins u_fdc/$name]
+        set view [slack_of $pin max]
+        if {$view ne ""} {
+            set view [expr {$top_cycle - $view}]
+        }
+        set reference [reported_slack $name setup]
+        if {$reference ne ""} {
+            set reference [expr {$cycle - $setup_margin - $late - [dict get $budget $name,max] - $reference}]
+        }
+        lappend rows [list $name $clk setup $view $reference]
+
+        set view [slack_of $pin min]
+        if {$view ne ""} {
+            set view [expr {-$view}]
+        }
+        set reference [reported_slack $name hold]
+        if {$reference ne ""} {
+            set reference [expr {$early + [dict get $budget $name,min] - $hold_margin - $reference}]
+        }
+        lappend rows [list $name $clk hold $view $reference]
+    } else {
+        set view [slack_of $port max]
+        if {$view ne ""} {
+            set view [expr {$top_cycle - $view}]
+        }
+        set reference [reported_slack $name "output setup"]
+        if {$reference ne ""} {
+            set reference [expr {$cycle + $late - $setup_margin - [dict get $budget $name,max] - $reference}]
+        }
+        lappend rows [list $name $clk output_max $view $reference]
+
+        set view [slack_of $port min]
+        set reference [reported_slack $name "output hold"]
+        if {$reference ne ""} {
+            set reference [expr {$reference + $early + $hold_margin - [dict get $budget $name,min]}]
+        }
+        lappend rows [list $name $clk output_min $view $reference]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------------------
+
+# Tolerances (ns). The view takes the clock pins with a sharp edge and
+# has no derates. Sign-off's sg13g2_buf_2 slope adds up to 0.16 ns of
+# latency at the slow corner (run 17, base), and its 5% derates move an
+# input by at most 5% of the path through the block, which is under twice
+# the clock's arrival L plus the figure.
+set slope_tolerance 0.20
+proc input_tolerance {latency figure} {
+    expr {$::slope_tolerance + 0.05 * (2 * $latency + abs($figure))}
+}
+
+# Sign-off's report holds each endpoint's worst path only, so an input may
+# be stricter in the view by any amount, but not looser than its
+# tolerance. The view has only the latest clock-to-output, so the earliest
+# is listed and not judged.
+# Verdict of each figure
+set table [open $views/readback_$corner.tsv w]
+puts $table [join {port clock figure view signoff difference tolerance verdict} \t]
+set worst [dict create]
+set counts [dict create]
+foreach row $rows {
+    lassign $row name clk figure view reference
+    set tolerance ""
+    set difference ""
+    if {$view eq "" && $reference eq ""} {
+        continue
+    } elseif {$view eq ""} {
+        set verdict fail
+        lappend failures "$corner: $name has no $figure arc in the view"
+    } elseif {$reference eq ""} {
+        set verdict "not in sign-off's report"
+    } else {
+        set difference [expr {$reference - $view}]
+        switch -- $figure {
+            setup - hold {
+                set tolerance [input_tolerance [dict get $arrival $clk] $view]
+                set excess [expr {$difference - $tolerance}]
+                set verdict [expr {$difference > $tolerance ? "fail" : $difference < -$tolerance ? "stricter in the view" : "pass"}]
+            }
+            output_max {
+                set tolerance $slope_tolerance
+                set excess [expr {abs($difference) - $tolerance}]
+                set verdict [expr {abs($difference) > $tolerance ? "fail" : "pass"}]
+            }
+            output_min {
+                set excess [expr {abs($difference)}]
+                set verdict "not judged"
+            }
+        }
+        if {$verdict eq "fail"} {
+            lappend failures [format "%s: %s %s differs by %.3f ns, over %.3f ns" $corner $name $figure $difference $tolerance]
+        }
+        if {![dict exists $worst $figure] || $excess > [lindex [dict get $worst $figure] 0]} {
+            dict set worst $figure [list $excess $name $view $reference $difference $tolerance]
+        }
+    }
+    dict incr counts "$figure,$verdict"
+    set fields [list $name $clk $figure {*}[lmap value [list $view $reference $difference $tolerance] {number $value}] $verdict]
+    puts $table [join $fields \t]
+}
+close $table
+
+# Worst row of each figure
+set summary [open $views/readback_$corner.txt w]
+if {$corner eq "slow"} {
+    # Heading
+    puts $summary "Hand-off views of $views read back under tests/cases/handoff_top.v,"
+    puts $summary "against sign-off's port figures in [file dirname [file dirname $signoff]] (func mode)."
+    puts $summary ""
+    puts $summary "Times in ns from the clock's edge at the top's clock port. setup: latest input"
+    puts $summary "arrival that the block captures. hold: earliest input change that it holds."
+    puts $summary "output_max and output_min: latest and earliest output change."
+    puts $summary "Difference: sign-off less view. Tolerance: 0.20 either way for output_max;"
+    puts $summary "for inputs 0.20 + 0.05 x (2L + |view|), L the clock's arrival at sign-off's"
+    puts $summary "reference register, where the view is looser only. output_min is listed and"
+    puts $summary "not judged. Each row names the port nearest its tolerance; the last column"
+    puts $summary "counts the ports."
+    puts $summary ""
+    puts $summary [format "%-6s %-11s %-18s %7s %9s %11s %10s   %s" corner figure port view sign-off difference tolerance ports]
+}
+foreach figure {setup hold output_max output_min} {
+    if {![dict exists $worst $figure]} {
+        lappend failures "$corner: no $figure figure compared"
+        continue
+    }
+    lassign [dict get $worst $figure] excess name view reference difference tolerance
+    set tally {}
+    dict for {key count} $counts {
+        lassign [split $key ,] counted verdict
+        if {$counted eq $figure} {
+            lappend tally "$count $verdict"
+        }
+    }
+    puts $summary [format "%-6s %-11s %-18s %7.3f %9.3f %11.3f %10s   %s" $corner $figure $name $view $reference $difference \
+        [number $tolerance] [join [lsort -decreasing $tally] ", "]]
+}
+if {$corner eq "typ"} {
+    set verdict "pins on their edges, supply straps open, keep-out blocked, antenna areas present"
+    if {$lef_failures} {
+        set verdict "fail, $lef_failures findings"
+    }
+    puts $summary [format "%-6s %-11s %s" - lef $verdict]
+}
+close $summary
+
+foreach failure $failures {
+    puts "handoff_readback: FAIL $failure"
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts "handoff_readback: PASS $corner, [llength $rows] port figures"
