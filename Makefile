@@ -62,10 +62,16 @@ bench-eco:
 # Proofs
 # ------------------------------------------------------------------------------
 
+# The mutant proofs run their check tasks too, each of which must fail on
+# its bad input (expect fail), so a proof that has gone vacuous shows here.
 formal:
 	mkdir -p build/formal
 	cd formal/delay_acc && sby -f -d $(CURDIR)/build/formal/delay_acc delay_acc.sby
 	cd formal/apply_compare && sby -f -d $(CURDIR)/build/formal/apply_compare apply_compare.sby
+	cd formal/apply_target && sby -f -j $(CORES) --prefix $(CURDIR)/build/formal/apply_target apply_target.sby
+	cd formal/read_sched_inputs && sby -f -j $(CORES) --prefix $(CURDIR)/build/formal/read_sched_inputs read_sched_inputs.sby
+	cd formal/read_fetch && sby -f -j $(CORES) --prefix $(CURDIR)/build/formal/read_fetch read_fetch.sby
+	cd formal/read_pending && sby -f -j $(CORES) --prefix $(CURDIR)/build/formal/read_pending read_pending.sby
 
 # ------------------------------------------------------------------------------
 # Flow stages

@@ -113,8 +113,13 @@ Known weaknesses:
   share their net snapshot and reroute steps as copied code.
 - Clock skew across the register tree is about 0.5 ns; the tree builder
   balances the gated branches coarsely.
-- Three mutants survive (`fdc_apply_compare.sv:65`, `fdc_read_sched.sv:139`
-  and `:150`). Each is argued, not proved, to change no port behaviour.
+- Three mutants survive the mutation run (`fdc_apply_compare.sv:65`,
+  `fdc_read_sched.sv:139` and `:150`), whose own proof gives up on them.
+  SBY proofs show each equal to the design at its unit's ports
+  (`formal/apply_target`, `formal/read_fetch`, `formal/read_pending`), under
+  conditions proved on the neighbours: on the whole design for the apply
+  count, with the config period at least two core periods, and on the lane
+  and the apply compare for the scheduler (`formal/read_sched_inputs`).
 - The SDC does not limit clock-path slew, so no own clock-slew measurement
   is made; sign-off's clock check reads the slew at the typical corner.
 - The design is one flat level, so flat timing across a hierarchy does not
