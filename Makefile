@@ -136,16 +136,17 @@ close: finish
 	        openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl > $(LOGS)/6_0_closing_round.log && \
 	    $(BACKEND) do-6_report do-gds'
 
-# The 137.9 MHz revision is two timing rounds (flow/hooks/timing_round.tcl
-# at 7.25 ns) on the routed base database, the second on the wires
-# extracted after the first, finished by the flow's report and GDS steps
-# in a variant folder of its own. One round left lane 2's read capture
-# 12 ps short once its rerouted nets were extracted (run 17).
-ECO_ROUND := FDC_CORE_PERIOD=7.25 FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0.03 FDC_ROUND_OWN_SIZING=1 \
-             openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl
+# The 137.9 MHz revision is two ECO rounds (flow/hooks/eco_round.tcl at
+# 7.25 ns) on the routed base database, the second on the wires extracted
+# after the first, finished by the flow's report and GDS steps in a
+# variant folder of its own. A second round with nothing under the margin
+# changes nothing. The margin is 0.15 ns because rerouting a few nets moved
+# lane 2's read capture by up to 20 fF a net once extracted (run 17).
+ECO_ROUND := FDC_CORE_PERIOD=7.25 FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0.15 \
+             openroad -no_init -exit -threads $(CORES) flow/hooks/eco_round.tcl
 
 eco: close
-	$(STAGE) eco close "flow/hooks/timing_round.tcl flow/hooks/reroute.tcl flow/hooks/upsize_paths.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
+	$(STAGE) eco close "flow/hooks/eco_round.tcl flow/hooks/reroute.tcl flow/hooks/upsize_paths.tcl flow/hooks/fastroute.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
 	    "$(ECO_RESULTS)/6_*" sh -c ' \
 	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 	    FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_base \

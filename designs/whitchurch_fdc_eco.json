@@ -9,6 +9,7 @@
     "rtl/fdc_farrow.sv",
     "rtl/fdc_lane.sv",
     "rtl/fdc_lane_regs.sv",
+    "rtl/fdc_read_byte.sv",
     "rtl/fdc_read_sched.sv",
     "rtl/fdc_reset_sync.sv",
     "rtl/fdc_rotator.sv",
@@ -66,7 +67,7 @@
       "+test=arm",
       "+test=packets",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=livereset",
       "+test=traffic"
     ]
   },

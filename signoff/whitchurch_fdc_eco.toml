@@ -32,6 +32,13 @@ sdc  = ["constraints/shift.sdc"]
 # Raised clock
 # -----------------------------------------------------------------------------
 
+# For each key the first matching entry binds, and the locked clk_core
+# entry (7.5 ns) comes first, so the period check holds the SDC to 7.5 ns
+# at most. The revision is timed at 7.25 ns because its mode sets
+# FDC_CORE_PERIOD, which its reports confirm (period_clk_core_ns 7.25), and
+# its goal of 137.9 MS/s holds the bench to the raised rate. This entry
+# states the revision's clock and binds nothing while the locked one
+# precedes it.
 [[timing.clock]]
 name           = "clk_core"
 modes          = ["func"]

@@ -1,54 +1,108 @@
 # ==============================================================================
-# upsize_paths.tcl : setup repair by sizing up drivers on failing paths
+# upsize_paths.tcl : setup repair by trial sizing on extracted wires
 # ==============================================================================
 
-# repair_timing stopped with a segmentation fault in the global router's
-# dirty-net callback when it sized a cell on the ECO's start database
-# (run 17), while replace_cell outside it runs. Each pass takes the paths
-# under the margin and sizes up by one step every driver on them that has
-# a larger size; delay cells and macros are left alone.
+# Sourced by eco_round.tcl once the extracted wires are read. replace_cell
+# leaves each net's extracted parasitics in place, as a new size leaves the
+# net's wires where they were, so every trial is timed on the extracted
+# wires. Each step takes the worst endpoint under the margin
+# (FDC_ROUND_SETUP), tries each larger size of every gate and buffer on its
+# worst path, and keeps the size that raises the endpoints under the margin
+# most, by 5 ps at least, unless it lowers the worst setup slack, takes
+# hold under min_hold or adds a slew or load miss. Registers, delay cells
+# and macros keep their size.
 
-proc larger_cell {cell} {
+proc larger_cells {cell} {
     if {![regexp {^(.*)_([0-9]+)$} $cell -> family size]} {
-        return ""
+        return {}
     }
+    set larger {}
     foreach candidate {2 4 8 16} {
         if {$candidate > $size && [get_lib_cells -quiet */${family}_$candidate] ne ""} {
-            return ${family}_$candidate
+            lappend larger ${family}_$candidate
         }
     }
-    return ""
+    return $larger
 }
 
-set upsized 0
-for {set pass 0} {$pass < 8} {incr pass} {
-    set ends [find_timing_paths -path_delay max -group_path_count 200 \
-                  -slack_max $::env(FDC_ROUND_SETUP) -sort_by_slack]
-    set chosen [dict create]
-    foreach end $ends {
-        foreach pin [[$end path] pins] {
-            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
-                continue
-            }
-            set inst [get_cells -of_objects $pin]
-            set cell [get_property $inst ref_name]
-            if {[string match *dlygate* $cell] || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-                continue
-            }
-            set larger [larger_cell $cell]
-            if {$larger ne ""} {
-                dict set chosen [get_full_name $inst] $larger
+proc limit_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Sum of what the endpoints lack to the margin
+proc shortfall {pins margin} {
+    set sum 0.0
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack < $margin} {
+            set sum [expr {$sum + $slack - $margin}]
+        }
+    }
+    return $sum
+}
+
+set margin   $::env(FDC_ROUND_SETUP)
+set min_hold [expr {min([worst_slack -min], 0.03)}]
+set sized    [dict create]
+set stuck    {}
+for {set step 0} {$step < 100} {incr step} {
+    # Path objects do not outlive a netlist edit; pins and cells do.
+    set pins {}
+    set drivers {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                     -slack_max $margin -sort_by_slack] {
+        set pin [$end pin]
+        lappend pins $pin
+        if {$drivers eq "" && [get_full_name $pin] ni $stuck} {
+            set target $pin
+            foreach path_pin [[$end path] pins] {
+                if {[get_property $path_pin direction] eq "output" && ![$path_pin is_top_level_port]} {
+                    lappend drivers [get_cells -of_objects $path_pin]
+                }
             }
         }
     }
-    if {[dict size $chosen] == 0} {
+    if {$drivers eq ""} {
         break
     }
-    dict for {name larger} $chosen {
-        replace_cell $name $larger
-        incr upsized
+
+    set base_shortfall [shortfall $pins $margin]
+    set base_worst     [worst_slack -max]
+    set base_limits    [limit_misses]
+    set best_gain      0.005
+    set best           {}
+    foreach inst $drivers {
+        set name   [get_full_name $inst]
+        set master [[sta::sta_to_db_inst $inst] getMaster]
+        set cell   [$master getName]
+        if {[$master isBlock] || [$master isSequential] || [string match *dlygate* $cell]} {
+            continue
+        }
+        foreach larger [larger_cells $cell] {
+            replace_cell $name $larger
+            set gain [expr {[shortfall $pins $margin] - $base_shortfall}]
+            if {$gain > $best_gain && [worst_slack -max] >= $base_worst - 1e-4
+                && [worst_slack -min] >= $min_hold && [limit_misses] <= $base_limits} {
+                set best_gain $gain
+                set best [list $name $cell $larger]
+            }
+            replace_cell $name $cell
+        }
     }
-    puts "upsize_paths: pass $pass, [llength $ends] paths under the margin, [dict size $chosen] cells sized up"
+
+    if {$best eq ""} {
+        lappend stuck [get_full_name $target]
+        continue
+    }
+    lassign $best name cell larger
+    replace_cell $name $larger
+    if {![dict exists $sized $name]} {
+        dict set sized $name $cell
+    }
+    puts [format "upsize_paths: %s %s -> %s, %.3f ns gained under the margin, worst %.3f ns" \
+              $name $cell $larger $best_gain [worst_slack -max]]
 }
-puts "upsize_paths: $upsized cells sized up"
-report_worst_slack -max -digits 3
+puts "upsize_paths: [dict size $sized] cells sized up, [llength $stuck] endpoints left under the margin"
+foreach name $stuck {
+    puts "upsize_paths: left under the margin $name"
+}
