@@ -49,13 +49,13 @@ driver = "sg13g2_buf_2"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-to     = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n"]
+to     = ["u_core_reset_sync.stage1_n"]
 reason = "assertion and release both sampled by the core domain's reset synchronizer; its third stage resets the logic"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_cfg_n"]
-to     = ["u_cfg_reset_sync.stage1_n", "u_cfg_reset_sync.stage2_n"]
+to     = ["u_cfg_reset_sync.stage1_n"]
 reason = "assertion and release both sampled by the config domain's reset synchronizer; its third stage resets the logic"
 
 [[crossing]]

@@ -79,6 +79,124 @@ foreach entry $::fdc_sram_clocks {
     puts [format "cts_repair: %s/A_CLK from %s, %.0f um away" $inst_name [$best getName] \
               [expr {$best_distance / double($dbu)}]]
 }
+
+# ------------------------------------------------------------------------------
+# Registers far from their tree node
+# ------------------------------------------------------------------------------
+
+# The tree builder hangs some registers on an upper node of the tree
+# instead of a leaf. Run 18 had u_combiner/lane_enable[3] 530 um from its
+# node, which gave its clock pin 303 ps of slew at the typical corner, twice
+# the limit. A register more than 100 um from an upper node moves to the
+# nearest leaf of the same tree where that leaf is nearer; a leaf that
+# then drives more than 8 is split below.
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+        dict lappend leaves $tree $inst
+    }
+}
+set moved_sinks 0
+foreach node [$block getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_(.+)$} [$node getName] -> tree] || ![dict exists $leaves $tree]} {
+        continue
+    }
+    lassign [$node getLocation] node_x node_y
+    foreach iterm [clock_loads [[$node findITerm X] getNet]] {
+        set sink [$iterm getInst]
+        if {![string match sg13g2_*df* [[$sink getMaster] getName]]} {
+            continue
+        }
+        lassign [pin_centre $iterm] pin_x pin_y
+        if {abs($pin_x - $node_x) + abs($pin_y - $node_y) <= 100 * $dbu} {
+            continue
+        }
+        set best ""
+        set best_distance 0
+        foreach leaf [dict get $leaves $tree] {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        if {$best eq "" || $best_distance >= abs($pin_x - $node_x) + abs($pin_y - $node_y)} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm X] getNet]
+        incr moved_sinks
+        puts [format "cts_repair: %s from %s to %s, %.0f um away" [$sink getName] [$node getName] \
+                  [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+}
+puts "cts_repair: $moved_sinks registers moved to leaves"
+
+# ------------------------------------------------------------------------------
+# Tree nodes over the fanout limit
+# ------------------------------------------------------------------------------
+
+# The cells' Liberty allows a fanout of 8, clock buffers included. Where the
+# tree builder merged two levels of a gated branch's H-tree (run 18, lane
+# 3's accumulator gate, two buffers driving 16 each), each overloaded node
+# gets sibling buffers on the same input net, and its loads are shared out
+# among them in groups of 8 by position.
+set split_nodes 0
+foreach node [$block getInsts] {
+    if {![string match clkbuf_* [$node getName]]} {
+        continue
+    }
+    set net   [[$node findITerm X] getNet]
+    set loads [clock_loads $net]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set points {}
+    foreach iterm $loads {
+        lappend points [concat [pin_centre $iterm] [list $iterm]]
+    }
+    set points [lsort -integer -index 0 $points]
+    set input_net [[$node findITerm A] getNet]
+    for {set group 1} {$group * 8 < [llength $points]} {incr group} {
+        set name    "[$node getName]_split$group"
+        set sibling [odb::dbInst_create $block [$node getMaster] $name]
+        set branch  [odb::dbNet_create $block "[$net getName]_split$group"]
+        $branch setSigType CLOCK
+        [$sibling findITerm A] connect $input_net
+        [$sibling findITerm X] connect $branch
+        set sum_x 0
+        set sum_y 0
+        set members [lrange $points [expr {$group * 8}] [expr {$group * 8 + 7}]]
+        foreach point $members {
+            lassign $point pin_x pin_y iterm
+            $iterm disconnect
+            $iterm connect $branch
+            incr sum_x $pin_x
+            incr sum_y $pin_y
+        }
+        $sibling setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $sibling setPlacementStatus PLACED
+    }
+    incr split_nodes
+    puts "cts_repair: [$node getName] drove [llength $loads] loads, split in [expr {($group)}]"
+}
+puts "cts_repair: $split_nodes tree nodes split for fanout"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -8,11 +8,11 @@
 #                    extract_corners.tcl
 #   FDC_ROUND_OUT    folder that receives 6_1_fill.odb and 6_1_fill.sdc
 #   FDC_ROUND_SETUP  setup margin (ns)
-#   FDC_CORE_PERIOD  7.25 for the ECO revision; the base's 7.5 without it
+#   FDC_CORE_PERIOD  clk_core's period (ns); the base's 7.5 without it
 #
 # The base's finish stage ends with one round at 7.5 ns, on the wires that
-# its repair stage routed. The ECO revision is one round at 7.25 ns on the
-# routed base.
+# its repair stage routed, and make close adds a second. The ECO revision
+# has a round of its own (eco_round.tcl).
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -88,28 +88,24 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
-# FDC_ROUND_OWN_SIZING, set by the ECO stage, replaces the resizer's setup
-# repair by flow/hooks/upsize_paths.tcl.
-proc setup_repair {} {
-    if {[info exists ::env(FDC_ROUND_OWN_SIZING)]} {
-        source [file join $::round_hooks upsize_paths.tcl]
-    } else {
-        repair_timing -setup -setup_margin $::env(FDC_ROUND_SETUP) -repair_tns 100 -skip_last_gasp \
-            -skip_buffering
-    }
-}
-set ::round_hooks [file dirname [info script]]
-
 # Setup is mended by sizing, pin swaps and cloning only: buffering moves
 # strung repair buffers in series in the repair stage (run 16) and
-# stopped on an unreadable route in a trial round (GRT-0703).
-setup_repair
+# stopped on an unreadable route in a trial round (GRT-0703). On a fully
+# routed database repair_timing times on the routes and registers the
+# global router's change callback without its net table, and its first
+# size change stops with a segmentation fault (GlobalRouter::addDirtyNet,
+# run 17 at 7.25 ns). In the base's rounds so far either repair_design
+# added a buffer first, which leaves the database not fully routed and the
+# resizer on placement estimates, or no endpoint was under the margin. A
+# round that met a setup miss with nothing added first would stop there,
+# which is why the ECO rounds do not use repair_timing.
+repair_timing -setup -setup_margin $::env(FDC_ROUND_SETUP) -repair_tns 100 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
 
 # Hold buffers at the SRAMs' inputs can break their slew limit, so slew
 # and load are repaired again, and setup after that.
 repair_design -slew_margin 10 -cap_margin 10
-setup_repair
+repair_timing -setup -setup_margin $::env(FDC_ROUND_SETUP) -repair_tns 100 -skip_last_gasp -skip_buffering
 
 set_case_analysis 0 [get_ports scan_en]
 
