@@ -59,8 +59,9 @@ limit.
 The block is to be delivered in two revisions built from one frozen routed
 database. They share the outline, the pins, the macro placement, the power
 grid and the clock tree, so either drops into the same place on the chip.
-The base revision is signed off; the ECO revision is not yet built, and
-``make handoff-eco`` fails until it is.
+Both are built by ``make signoff`` from the committed files, the ECO
+revision by two ECO rounds on the base's final database (specification,
+section 12).
 
 =========  ==========  ===========================  =========================
 Revision   clk_core    Sample input / output delay  Views
@@ -69,11 +70,9 @@ base       133.3 MHz   3.0 ns / 3.75 ns             ``make handoff``
 eco        137.9 MHz   2.9 ns / 3.625 ns            ``make handoff-eco``
 =========  ==========  ===========================  =========================
 
-Each folder holds the GDS, the LEF, Liberty and SPEF for the slow, typical
-and fast corners, the netlist and the resolved functional SDC of its
-revision. The ECO revision differs from the base only in the cells that
-its timing round resized, added or removed, and in the wires of the nets
-that those cells touch.
+Each folder holds the views of section 5. The ECO revision differs from
+the base only in the cells that its rounds resized or moved, and in the
+wires of the nets that those cells touch.
 
 5 Hand-off views
 ================

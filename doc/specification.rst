@@ -269,9 +269,10 @@ output delay, and the command and response streams 11 ns each way against
 Every path between the two clocks, and from each reset port, is bounded at
 7.25 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check.
 The design is built for the ECO clock. The repair stage after routing aims
-for 0.3 ns of setup margin at 7.5 ns, so that few paths fail at 7.25 ns;
-run 17's base closed with 0.189 ns, and 11 endpoints fail at 7.25 ns by
-up to 0.061 ns.
+for 0.3 ns of setup margin at 7.5 ns, so that few paths fail at 7.25 ns.
+Run 18's base closed with 0.297 ns at 7.5 ns and reads +0.047 ns at
+7.25 ns on the same database (run 17's closed with 0.189 ns and read
+-0.061 ns at 7.25 ns).
 
 9 Floorplan
 ===========
@@ -402,39 +403,49 @@ the read register now has its own strobe (``fdc_read_byte``).
 12 Timing ECO
 =============
 
-The 137.9 MHz revision is planned as the routed base database after two
-timing rounds (``flow/hooks/timing_round.tcl``), so that its logic, outline,
-pins, macros and clock tree are the base's. The round times the base with ``clk_core`` at
+The 137.9 MHz revision is the routed base database after ECO rounds
+(``flow/hooks/eco_round.tcl``), so that its logic, outline, pins, macros
+and clock tree are the base's. A round times the base with ``clk_core`` at
 7.25 ns. The setup uncertainty stays at 0.225 ns, the port budgets follow
 the period (2.9 ns into the sample inputs, 3.625 ns after the output) and
-every other constraint is the base's. The wires are extracted from the base
-in a session of their own with the kit's rules, at 1.12 times the nominal
-capacitance for the slow corner and 0.88 times for the fast corner, as
-sign-off reads them.
+every other constraint is the base's. The wires are extracted from the
+base in a session of their own with the kit's rules, at 1.12 times the
+nominal capacitance for the slow corner and 0.88 times for the fast
+corner, as sign-off reads them.
 
-A round repairs slew and load, then setup by sizing (in the ECO rounds,
-one step up for every driver on a failing path) with 30 ps of margin, then hold with 30 ps of margin, and then slew, load
-and setup once more. A driver that is still over its slew or load limit is
-then sized up, or, where it has no larger size, given a buffer at the pin.
-Cells that the round leaves as they were are locked while the new and
-resized cells are legalized, and only the nets whose pins changed or moved
-are routed again. The round times the nets it changes on Steiner
-estimates, so the second round starts from the wires extracted after the
-first. The flow's final report and GDS steps then write the revision into
-a folder of its own. The base's finish stage ends with one such round at
-7.5 ns and 0.1 ns of setup margin.
+A round adds no cell and changes no connection. It sizes up, one cell at a
+time by trial, the gates and buffers on paths under a margin of 0.15 ns,
+and keeps a size only where it gains at least 5 ps under the margin
+without lowering the worst slack, taking hold under 30 ps or adding a slew
+or load miss. Where a gate with no larger size drives one distant buffer,
+the buffer is moved beside the gate under the same test. A resized cell's
+nets keep their extracted wires, and only the nets of a moved buffer are
+estimated. The edits are then made again under the global router's
+incremental mode, the changed cells alone are legalized, and only the nets
+whose pins changed or moved are routed again. The second round starts from
+the wires extracted after the first and changes nothing where nothing is
+under the margin. The flow's final report and GDS steps write the revision
+into a folder of its own.
 
-The revision has not been built. Run 17's base reads -0.061 ns of setup
-at 7.25 ns on 11 endpoints (lane 2's read capture to its read registers)
-and +0.034 ns of hold, but the round's setup repair stopped in the tools
-on that database (run record R07). The specification's caps are given in
-the table below with the use that a trial round on run 17's first base
-made of them.
+The margin covers the change that rerouting brings to nets next to the
+edited ones: on run 17 a round with 0.05 ns of margin read +0.082 ns in
+its session and -0.051 ns once its routes were extracted. The resizer's
+own ``repair_timing`` is not used on the routed base. It times every net
+it touches on global routes (-0.209 ns where the extracted wires read
+-0.028 ns), and without the router's incremental mode open its first size
+change on a fully routed database stops with a segmentation fault in
+``GlobalRouter::addDirtyNet`` (run record R08).
+
+Run 18's base reads +0.047 ns of setup at 7.25 ns on its extracted wires,
+and its ECO revision resized two cells and reads +0.156 ns at 7.25 ns and
++0.019 ns of hold in sign-off (run record R08). The specification's caps
+are given in the table below with the use that run 18's revision made of
+them.
 
 ==============================================  ========  ===========
-Cap                                             Limit     Trial round
+Cap                                             Limit     Run 18
 ==============================================  ========  ===========
-Instances added, removed, resized or moved      4%        0.01%
+Instances added, removed, resized or moved      4%        0.00%
 Standard-cell area added                        2%        0.00%
 ==============================================  ========  ===========
 

@@ -41,6 +41,13 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 16     base      repaired    +0.14     --        -0.005    0         0      --          R07
 17     base      signed off  +0.189    0         +0.034    0         0      1.50        R07
 17     eco       stopped     -0.061    -0.4      +0.034    --        --     --          R07
+17     eco       sign-off    +0.157    0         +0.034    0         0      1.50        R08
+18     base      placement   -0.111    -0.29     -0.64     --        --     --          R08
+18     base      clock tree  +0.204    0         +0.047    --        --     --          R08
+18     base      routed      -0.119    --        -0.054    0         0      --          R08
+18     base      repaired    +0.297    --        +0.033    0         0      --          R08
+18     base      sign-off    +0.297    0         +0.019    0         0      1.50        R08
+18     eco       sign-off    +0.156    0         +0.019    0         0      1.50        R08
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -58,6 +65,13 @@ rows are the routed database before repair and two forms of the repair
 stage, read on extracted wires at 7.5 ns (the second by a timing round's
 own report, which agrees with sign-off). Run 17 is run 16's routed database
 through the final repair stage and two closing rounds, with sign-off's
-figures of its whole run (SIGNOFF PASS). Its ECO row is the base read at
-7.25 ns by the ECO round, which stopped before its first change (record
-R07).
+figures of its whole run (SIGNOFF PASS). Its first ECO row is the base read
+at 7.25 ns by the ECO round, which stopped before its first change (record
+R07); its second is the ECO round of ``flow/hooks/eco_round.tcl`` on the
+same base, with sign-off's figures (all checks passed but ``record``).
+Run 18 is the RTL of commit 60571bf from a clean clone with an empty build
+folder; its clock tree row is the flow's own report after the tree's
+repair, its repaired row the closing round's session on extracted wires,
+and its sign-off rows sign-off's figures of the base and of its ECO
+revision at 7.25 ns, both of which failed three checks on the clock tree
+and the configuration (record R08).

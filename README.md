@@ -16,7 +16,7 @@ updates take effect at a programmed sample count.
 ![Routed layout](doc/images/routed.png)
 
 The picture (drawn by `make picture-routed`) shows the routed design of run
-17: the eight SRAMs in four rows on the west side, each lane's memory logic
+18: the eight SRAMs in four rows on the west side, each lane's memory logic
 and read registers along its row's pins, the Farrow and rotator stages
 between the rows and the east column, the combiner and command port in the
 east column, and the empty keep-out for the process monitor at the
@@ -24,74 +24,80 @@ north-east corner.
 
 ## Status
 
-The base revision at 133.3 MHz is **signed off**: the whole `signoff run`
-of the base at commit 8cf4f71 gave `SIGNOFF PASS whitchurch_fdc` (29
-checks passed, none open) on run 17's database, and every own layout check
-(`make layout-checks`) passed. Both were started by hand with the commands
-of `make signoff`, because that target then still waited on the ECO stage,
-which failed; it now signs off the base whether or not the ECO stage
-builds. The
-137.9 MHz ECO revision is **not built**: the timing round that makes it
-from the frozen routed base stopped in the tools on run 17's database
-(see Open below), so it has no GDS and no sign-off run.
+The base revision at 133.3 MHz is **not signed off at this commit**. Run
+18 built it by `make signoff` from a clean clone with an empty build folder
+(flow at commit 60571bf; the sign-off was run again at commit 6420e11 in the
+same build folder, where every flow stage was current by its content
+stamp). Its sign-off passed 26 checks and failed three. `crossings` failed
+on the configuration's reset entries, which commit 92ace85 corrects
+(`--only crossings` on run 18 then passed). `electrical` and `clocks`
+failed on the clock tree: two buffers of lane 3's accumulator branch drove
+16 loads (limit 8), and registers hung on upper tree nodes up to 530 um
+away, which gave `u_combiner/lane_enable[3]` 303 ps of clock slew at the
+typical corner (limit 150). `flow/hooks/cts_repair.tcl` corrects both at
+92ace85; run 19, run 18's placement rebuilt from the clock tree with it,
+had not finished when this commit was made. Every own layout check passed
+on run 18. The last signed-off base is run 17's (RTL of commit d0e974b,
+`SIGNOFF PASS` at commit 8cf4f71).
 
-The RTL is frozen at commit d0e974b. Run 17's base database comes from the
-flow scripts as at commit f49bc5f; the later commits change only the ECO
-rounds and the documents. Stages up to global routing were reused from
-run 15, whose content stamps matched.
+The 137.9 MHz ECO revision is built from the routed base by
+`flow/hooks/eco_round.tcl`, which resizes and moves cells on the extracted
+wires and routes again only what changed. On run 18's base it resized two
+cells. Its sign-off passed `frozen`, `equiv` and `slack` and the caps, and
+failed the three checks that it inherits from the base and `record`, since
+`runs/signoff.csv` has no row for it yet. On run 17's base the same round
+passed every check but `record`.
 
-Targets against measured results follow. The sign-off figures come from
-that run at commit 8cf4f71 (run 17 in `runs/runs.rst`; record R07
-gives the detail, and `runs/signoff.csv` holds the base's figures).
+Targets against measured results follow. The base column is run 18's
+sign-off at commit 6420e11 and the ECO column its ECO revision's, in the
+same run (record R08 gives the detail).
 
-| Target | Limit | Base, 133.3 MHz | ECO revision, 137.9 MHz | State |
+| Target | Limit | Base, 133.3 MHz (run 18) | ECO revision, 137.9 MHz (run 18) | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS | not run | base met, ECO open |
-| Throughput | >= 133.3 / 137.9 MS/s | 133.33 MS/s | 137.93 MS/s (bench at 7.25 ns, CI) | met |
+| Sign-off verdict | SIGNOFF PASS | FAIL: crossings, electrical, clocks | FAIL: the same and record | open |
+| Throughput | >= 133.3 / 137.9 MS/s | 133.33 MS/s | 137.93 MS/s | met |
 | Output latency | 7 cycles, read-to-output <= 18 | 7 cycles (bench) | 7 cycles | met |
-| Bench, coverage, mutants | pass, >= 90% lines and branches | pass; lines 99.3%, branches 99.2%; mutants 93% and 95% | bench passes | met |
-| Placed setup slack, slow, 7.5 ns | about -0.375 ns or better | -0.581 ns (run 15); -0.140 ns (run 13) | -- | open (varies) |
-| Setup, both modes, every corner | >= 0 | +0.189 ns (func, slow) | -0.061 ns, 11 endpoints (base read at 7.25 ns) | base met, ECO open |
-| Hold, both modes, every corner | >= 0 | +0.034 ns (func, fast) | +0.034 ns (base) | met on base |
-| Slew, load, fanout, port buffers | Liberty and SDC limits | 0 pins over | -- | met on base |
-| Clocks | clock slew, port-register skew | clock-pin slew 123 ps (typical), port skew 0.24 ns, skew 0.54 ns | -- | met on base |
-| Static IR drop | <= 3% per rail | 0.12% (1.4 mV), 141.3 mW on the workload | -- | met on base |
-| DRC (main rules), LVS, antennas, routing | clean | clean | -- | met on base |
-| Equivalence, crossings, structure, gate-level bench | pass | pass | -- | met on base |
-| ECO caps | <= 4% of instances, <= 2% of area | -- | not built (trial: 0.01%, 0.00%) | open |
-| Starting utilization | 52 +- 1% | 52.00% (floorplan check) | same outline | met |
-| Outline | 3:2, long edges north and south | die 2,523.36 x 1,682.10 um | same | met |
-| Keep-out | no cells, no Metal1 to Metal3 | 0 cells, 0 shapes (database and GDS) | -- | met on base |
-| TopMetal2 | nothing drawn | 0 shapes | -- | met on base |
-| Scan | 8 chains, 6 + 2, within 10% | 1,180 to 1,181 and 605 to 606 flops; flush passes on the final netlist | -- | met on base |
-| Four-state | no control output unknown after reset | pass, RTL and final netlist | -- | met |
-| Cells | <= 64,000 x 1.5 | 74,950 logic cells (84,125 with buffers and ties) | -- | met |
+| Bench, coverage, mutants | pass, >= 90% lines and branches | pass; lines 99.4%, branches 99.0%; mutants 93% and 95% | pass | met |
+| Placed setup slack, slow, 7.5 ns | about -0.375 ns or better | -0.111 ns | -- | met |
+| Setup, both modes, every corner | >= 0 | +0.297 ns (func, slow); +0.047 ns read at 7.25 ns | +0.156 ns (func, slow, 7.25 ns) | met |
+| Hold, both modes, every corner | >= 0 | +0.019 ns (func, fast) | +0.019 ns | met |
+| Slew, load, fanout | Liberty and SDC limits | 2 clock buffers at fanout 16 (limit 8) | the same | open, fixed in 92ace85 |
+| Clocks | clock-pin slew 150 ps, port-register skew | 303 ps at 5 pins (typical); port skew 0.15 ns, skew 0.52 ns | the same | open, fixed in 92ace85 |
+| Crossings | every crossing listed | reset entries named stage 2 | the same | fixed in 92ace85 (passes on run 18) |
+| Static IR drop | <= 3% per rail | 0.08% (0.95 mV), 141.0 mW on the workload | 0.08%, 145.8 mW | met |
+| DRC (main rules), LVS, antennas, routing | clean | clean | clean | met |
+| Equivalence, structure, gate-level bench | pass | pass | pass; frozen passes | met |
+| ECO caps | <= 4% of instances, <= 2% of area | -- | 0.00%, 0.00% (2 resized, 1 moved) | met |
+| Outline | 3:2, long edges north and south; die 4.20e6 to 4.29e6 um2 | 2,525.76 x 1,685.88 um, 4.258e6 um2 | same | met |
+| Keep-out | no cells, no Metal1 to Metal3 | 0 cells, 0 shapes (database and GDS) | the same | met |
+| TopMetal2 | nothing drawn | 0 shapes | 0 shapes | met |
+| Scan | 8 chains, 6 + 2, within 10% | 1,191 to 1,192 and 606 flops; flush passes on the final netlist | the same | met |
+| Four-state | no control output unknown after reset | pass, RTL and final netlist | pass | met |
+| Cells | <= 64,000 x 1.5 | 75,039 logic cells (84,294 with buffers and ties) | the same | met |
 
 Closed: the specification, interface and review (`doc/`), the RTL of every
-unit at full size (frozen at d0e974b), the reference model and its cases,
-the twelve-run testbench, the SBY proofs of the accumulator adders and of
-the modular apply compare, constraints for `func` and `shift`, the
-floorplan, macro, pin, keep-out, region, grid and scan hooks, the clock tree
-with the SRAM clocks on the register tree, routing, the repair stage and
-closing timing rounds on extracted wires, GDS and whole sign-off of the
-base, the ECO revision's sign-off configuration, frozen table and caps
-check, and the project's own checks (scan flush, four-state, routed
-floorplan and keep-out, TopMetal2, ECO caps).
+unit at full size (frozen at commit 60571bf), the reference model and its
+cases, the twelve-run testbench with the port-edge check and the
+`livereset` run, the SBY proofs of the accumulator adders, the modular
+apply compare and the three surviving mutants, constraints for `func` and
+`shift`, the floorplan, macro, pin, keep-out, region, grid and scan hooks,
+the clock tree with the SRAM clocks on the register tree, routing, the
+repair stage and closing timing rounds on extracted wires, the ECO round,
+the hand-off views with their read-back check, and the project's own
+checks (scan flush, four-state, routed floorplan and keep-out, TopMetal2,
+ECO caps).
 
 Open, in order:
-- The 137.9 MHz ECO revision. On run 17's base the round's setup repair
-  stops with a segmentation fault in the global router's dirty-net
-  callback (`GlobalRouter::addDirtyNet`, from a sizing move of
-  `repair_timing`); routing the nets globally first brings back RSZ-0074,
-  and the round's own path sizing (`flow/hooks/upsize_paths.tcl`) reads
-  -1.52 ns on the nets it re-estimates. The same round had run through on
-  run 17's first base (one closing round), so the fault follows the
-  database. The next step is to find which net the callback fails on, or
-  to size the cells outside the router's reach. `make signoff` builds the
-  base and signs it off whether or not the ECO stage fails.
-- Placement slack varies between runs (below).
+- Sign-off of both revisions on run 19's tree (`electrical`, `clocks`), with
+  `--record` so that `runs/signoff.csv` gains the ECO revision's row.
+- Release 1.0: one whole `make signoff` from a clean clone at the release
+  commit, then `signoff run --release` on both configurations, and the
+  hand-off views of both revisions (`make handoff`, `make handoff-eco`,
+  `make handoff-check`, `make handoff-check-eco`), read back so far only on
+  run 17's base.
 
-Known weaknesses:
+## Known weaknesses
+
 - The static IR drop assumes feed points at every crossing of a TopMetal2
   grid (east to west, 100.8 um per net) with the block's TopMetal1 straps,
   as the integration notes state; the chip's own drop adds to it.
@@ -99,20 +105,25 @@ Known weaknesses:
   parts found nothing and two had not finished after an hour; later runs
   leave them out, as a release does for a block of this size. Density was
   not checked.
-- Placed slack varies between runs with the same RTL: run 15 (the placement
-  of runs 16 and 17) read -0.581 ns (TNS -1.40 ns) after placement, against
-  run 13's -0.140 ns and the placement target of about -0.375 ns. The
-  repair stages after routing close it.
+- Placement repeats exactly for the same RTL, scripts and thread count
+  (run 18 and trial 18 both read -0.111 ns placed). The placed slack of runs
+  13 (-0.140 ns) and 15 (-0.581 ns) differed because their scripts did; which
+  of the two script changes cost the 0.44 ns was not isolated.
 - The repair stage and the timing rounds time the nets they change on
-  Steiner estimates; the closing round and the second ECO round exist
-  because one pass left a few picoseconds of miss on rerouted nets.
-- The base closes with 0.189 ns of setup at 7.5 ns, short of the 0.3 ns
-  that the plan aims for; the repair stage reached 0.31 ns on estimated
-  wires.
-- `flow/hooks/post_route_repair.tcl` and `flow/hooks/timing_round.tcl`
-  share their net snapshot and reroute steps as copied code.
-- Clock skew across the register tree is about 0.5 ns; the tree builder
-  balances the gated branches coarsely.
+  Steiner estimates; the closing round exists because one pass left a few
+  picoseconds of miss on rerouted nets. The ECO rounds keep 0.15 ns of
+  margin for the same reason.
+- Clock skew across the register tree is about 0.5 ns, most of it inside
+  the ungated branch along the macro rows and inside each lane's path
+  branch; the gated branches were not balanced (record R08, section 4).
+  `clock_tree_synthesis -balance_levels` stopped in the project's SRAM
+  clock hook, which expects the stock leaf names.
+- The scheduler's hold register in each bank still loads from the single
+  `read_capture` flop (64 enables); only the read register's enables were
+  split by byte.
+- `fdc_reset_sync.sv` and `fdc_cmd_port.sv` say that the ports open one edge
+  after the logic leaves reset; both in fact open at the same edge, the
+  third after the release, and the first transfer is taken at the fourth.
 - Three mutants survive the mutation run (`fdc_apply_compare.sv:65`,
   `fdc_read_sched.sv:139` and `:150`), whose own proof gives up on them.
   SBY proofs show each equal to the design at its unit's ports
@@ -120,6 +131,12 @@ Known weaknesses:
   conditions proved on the neighbours: on the whole design for the apply
   count, with the config period at least two core periods, and on the lane
   and the apply compare for the scheduler (`formal/read_sched_inputs`).
+  Sign-off still counts them as survivors.
+- The bench is at sign-off's limit of 12 runs, so the `livereset` run took
+  the place of the second seed of `resets`.
+- The hand-off Liberty carries no on-chip variation and only the latest
+  clock-to-output; `cmd_tready` can change 0.50 ns earlier at the slow
+  corner than its view says (run 17, integration notes section 5.2).
 - The SDC does not limit clock-path slew, so no own clock-slew measurement
   is made; sign-off's clock check reads the slew at the typical corner.
 - The design is one flat level, so flat timing across a hierarchy does not
@@ -145,17 +162,19 @@ From a clean clone with an empty HOME it passed in 20 minutes on 8 cores at
 commit 87e6b45.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
-the repair stage and two closing timing rounds to GDS (about 2.5 hours of
-flow on 8 cores), then, side by side, the base's own layout checks and
-whole `signoff run` (about 20 minutes) and the ECO revision (two timing
-rounds on the routed base, its layout checks with `FINAL` naming its
-results, the caps check `make eco-caps` and its own `signoff run`). Its
-failures are the next work; at present the ECO stage fails as described
-above. `make handoff` writes the base's hand-off views (GDS, LEF, Liberty and
-SPEF for each corner, netlist, SDC) to `build/handoff/base`, and `make
-handoff-eco` those of the ECO revision to `build/handoff/eco`. The first
-was run on run 17 (three corners, one session each, 8 minutes); the second
-waits for the ECO revision. `make checks-fail` shows each own check failing on a
+the repair stage and two closing timing rounds to GDS (2 h 24 min of flow
+on 8 cores in run 18), then, side by side, the base's own layout checks and
+whole `signoff run` (about 25 minutes) and the ECO revision (two ECO rounds
+on the routed base, about 20 minutes, then its layout checks with `FINAL`
+naming its results, the caps check `make eco-caps` and its own `signoff
+run`). `SIGNOFF_ARGS=--record` passes `--record` to both sign-off runs. Its
+failures are the next work. `make handoff` writes the base's hand-off views
+(GDS, LEF, Liberty and SPEF for each corner, netlist, an SDC for each mode)
+to `build/handoff/base`, and `make handoff-eco` those of the ECO revision
+to `build/handoff/eco`; `make handoff-check` and `make handoff-check-eco`
+read them back against sign-off's port timing (integration notes, section
+5). `make formal` runs the SBY proofs, each with a check task that must
+fail on a bad input. `make checks-fail` shows each own check failing on a
 defect made for it. Flow stages rerun only when the content of their
 inputs changes; set `CORES` to pin the thread count (default 8), and
 `FLOW_DIR` and `STAMPS` to build in another folder.
@@ -167,11 +186,11 @@ inputs changes; set `CORES` to pin the thread count (default 8), and
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, scan-flush and four-state benches |
 | `model/` | bit-exact reference model, case generator, sine-table generator |
-| `tests/cases/` | the bench's cases, written by the model |
+| `tests/cases/` | the bench's cases, written by the model, and the hand-off read-back's test top |
 | `formal/` | SBY proofs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | flow settings and the Tcl hooks |
-| `scripts/` | stage runner, floorplan, keep-out, TopMetal2, scan-flush, four-state and ECO caps checks, timing report, feed points, hand-off views, layout picture |
+| `scripts/` | stage runner, floorplan, keep-out, TopMetal2, scan-flush, four-state and ECO caps checks, timing and clock-latency reports, feed points, hand-off views and their read-back, layout picture |
 | `signoff/` | sign-off configurations of both revisions and their shared part, locked limits, IR feed points (generated), pending list |
 | `designs/` | the ECO revision's design description (7.25 ns clock) |
 | `doc/` | specification, interface, integration notes, design review |
