@@ -68,6 +68,7 @@ same run (record R08 gives the detail).
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | met |
 | Equivalence, structure, gate-level bench | pass | pass | pass; frozen passes | met |
 | ECO caps | <= 4% of instances, <= 2% of area | -- | 0.00%, 0.00% (2 resized, 1 moved) | met |
+| Starting utilization | 52 +- 1% | 51.95% (floorplan check, CI at 92ace85) | same outline | met |
 | Outline | 3:2, long edges north and south; die 4.20e6 to 4.29e6 um2 | 2,525.76 x 1,685.88 um, 4.258e6 um2 | same | met |
 | Keep-out | no cells, no Metal1 to Metal3 | 0 cells, 0 shapes (database and GDS) | the same | met |
 | TopMetal2 | nothing drawn | 0 shapes | 0 shapes | met |
@@ -158,8 +159,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the bench
 again at the ECO revision's 7.25 ns, the SBY proofs, the flow through placement, `signoff run --early` on the placed
 database, the floorplan and scan check, the scan flush on the placed
 netlist and the four-state check on the RTL, and draws the placed picture.
-From a clean clone with an empty HOME it passed in 20 minutes on 8 cores at
-commit 87e6b45.
+From a clean clone with an empty HOME it passed in 24 minutes on 8 cores at
+commit 92ace85, beside a flow run on 8 more.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
 the repair stage and two closing timing rounds to GDS (2 h 24 min of flow
