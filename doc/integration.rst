@@ -80,9 +80,9 @@ wires of the nets that those cells touch.
 ``make handoff`` writes the base revision's views into ``build/handoff/base``
 from the base's final database, and ``make handoff-eco`` writes the ECO
 revision's into ``build/handoff/eco`` from its own, at 7.25 ns. The ECO
-recipe is the base's with the ECO revision's period and results folder,
-and it has not been run, since that database does not exist yet. Each
-folder holds the files listed in the table below.
+recipe is the base's with the ECO revision's period and results folder.
+Both were run on run 18, the base and its ECO revision. Each folder holds
+the files listed in the table below.
 
 =================================  ===============  ===============================================
 File                               Corner or mode   Written by
@@ -195,8 +195,15 @@ L and its figure. Sign-off's report keeps only the worst path into each
 endpoint, so an input's figure there can come from a shorter path than
 the port's worst, and an input may be stricter in the view by any amount.
 For run 17's base, 31 or 32 setup figures at each corner are stricter in
-the view, those of the command data by up to 3.2 ns at the slow corner. The earliest output change is
-listed and not judged.
+the view, those of the command data by up to 3.2 ns at the slow corner. The
+earliest output change is listed and not judged.
+
+The views of run 18's base and of its ECO revision, each against its own
+sign-off, both read back within these tolerances at every corner. Their
+figure nearest its tolerance was the latest output change of
+``rsp_tdata[0]`` at the slow corner, 0.168 ns against 0.200 ns, and the
+earliest change of ``cmd_tready`` came 0.43 ns before its view's at the
+slow corner.
 
 Some figures were not compared. About a third of the inputs start no
 endpoint's worst path in sign-off's report and so have no sign-off figure
