@@ -93,9 +93,9 @@ Open, in order:
   `--record` so that `runs/signoff.csv` gains the ECO revision's row.
 - Release 1.0: one whole `make signoff` from a clean clone at the release
   commit, then `signoff run --release` on both configurations, and the
-  hand-off views of both revisions (`make handoff`, `make handoff-eco`,
-  `make handoff-check`, `make handoff-check-eco`), read back so far only on
-  run 17's base.
+  hand-off views of both revisions from that run. `make handoff`, `make
+  handoff-eco` and their read-back checks passed on run 18's base and ECO
+  revision.
 
 ## Known weaknesses
 
