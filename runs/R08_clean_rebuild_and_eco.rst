@@ -116,18 +116,18 @@ The table below compares the tree as built (placement estimates) of runs
 and 18. Spread is the latest register less the earliest, in ns.
 
 =========================================  =========  =========  =========  =========
-Group (clk_core)                           Run 15     Run 18     Run 17     Run 18
-                                           tree       tree       final      final
-=========================================  =========  =========  =========  =========
-All registers, spread                      0.602      0.534      0.537      0.516
-Lane 0, spread                             0.452      0.298      0.372      0.250
-Lane 1, spread                             0.304      0.387      0.498      0.487
-Lane 2, spread                             0.476      0.444      0.400      0.374
-Lane 3, spread                             0.415      0.502      0.303      0.445
-Ungated branch (1,339 to 1,404 sinks)      0.393      0.504      0.324      0.453
-Lane path gates, spread within, range      0.24-0.43  0.25-0.44  0.20-0.22  0.21-0.29
-Accumulator gates, means, range            2.62-2.96  2.71-2.94  2.44-2.88  2.50-2.83
-=========================================  =========  =========  =========  =========
+Group (clk_core)                           Run 15     Run 18     Run 17     Run 18     Run 19
+                                           tree       tree       final      final      final
+=========================================  =========  =========  =========  =========  =========
+All registers, spread                      0.602      0.534      0.537      0.516      0.441
+Lane 0, spread                             0.452      0.298      0.372      0.250      0.247
+Lane 1, spread                             0.304      0.387      0.498      0.487      0.427
+Lane 2, spread                             0.476      0.444      0.400      0.374      0.391
+Lane 3, spread                             0.415      0.502      0.303      0.445      0.347
+Ungated branch (1,339 to 1,404 sinks)      0.393      0.504      0.324      0.453      0.398
+Lane path gates, spread within, range      0.24-0.43  0.25-0.44  0.20-0.22  0.21-0.29  0.13-0.29
+Accumulator gates, means, range            2.62-2.96  2.71-2.94  2.44-2.88  2.50-2.83  2.53-2.79
+=========================================  =========  =========  =========  =========  =========
 
 Most of the spread lies inside the branches that cover a whole band: the
 ungated branch, which reaches every read register along the 780 um macro
@@ -142,7 +142,10 @@ The skew costs the paths that launch late and capture early. In run 17 at
 7.25 ns these were the read capture to the scheduler's hold register
 (launch 2.86 ns, capture 2.45 ns, with derates), the accumulator to its
 lane's delay flag, and the core reset's release to lane 2's phase
-registers (-0.006 ns). The branches were not balanced in these runs. The
+registers (-0.006 ns). The branches were not balanced in these runs.
+Moving the registers that hung on upper nodes to leaves (run 19, section
+5) took the registers' spread from 0.516 ns to 0.441 ns; lane 1's
+accumulator branch still arrives about 0.25 ns after its path branch. The
 tree builder's ``-balance_levels`` was tried on trial 18's placement and
 stopped in ``cts_repair.tcl``, which hangs each SRAM clock pin on a leaf
 named ``clkbuf_leaf_*_regs`` that the option does not create.
@@ -320,7 +323,85 @@ instances, 9.48% of area).
 7 Run 19
 ========
 
-Run 19 is run 18's placement (its content stamps current) rebuilt from
-the clock tree at commit 92ace85 with the tree fix of section 5, the
-corrected reset crossings and ``--record`` on both sign-off runs. It had
-not finished when this record was written.
+Run 19 is run 18's placement, whose content stamps were current, rebuilt
+from the clock tree by ``make signoff SIGNOFF_ARGS=--record`` in the same
+clone and build folder at commit 92ace85, with the tree fix of section 5
+and the corrected reset crossings. The flow took 99 minutes from the tree
+to the closed GDS (tree 1.8, global routing 11.6, detailed routing 25.9,
+repair stage 23.1, timing round 16.9, closing round 10.2, reports and GDS
+about 10), and the base's sign-off 20 minutes.
+
+The finish stage's figures at 7.5 ns in its sessions were as follows.
+
+=======================================  ===========  ===========  =========
+Step (7.5 ns, in session)                Setup (ns)   Hold (ns)    Nets
+                                                                   rerouted
+=======================================  ===========  ===========  =========
+Routed, extracted                        -0.057       -0.073       --
+Repair stage, before rerouting           +0.373       +0.031       670
+Timing round, extracted after repair     +0.373       0.000        --
+Timing round, before rerouting           +0.373       +0.024       55
+Closing round, extracted                 +0.373       +0.023       --
+Closing round, before rerouting          +0.373       +0.031       8
+=======================================  ===========  ===========  =========
+
+The base's sign-off passed:
+
+    SIGNOFF PASS whitchurch_fdc: 28 passed; not applicable: lock, frozen,
+      rebuilt, levels, faults, record
+
+=========================================  ==============  ==============
+Sign-off of the base                       Run 18          Run 19
+=========================================  ==============  ==============
+Verdict                                    FAIL (3 checks) PASS
+Setup, func, slow (ns)                     +0.297          +0.373
+Hold, func, fast (ns)                      +0.019          +0.031
+Recovery, func, slow (ns)                  +1.357          +1.726
+Clock latency / skew (ns)                  2.53 / 0.52     2.55 / 0.44
+Port skew (ns)                             0.15            0.18
+Clock pin slew, typical (ps)               303             64
+Power on the workload (mW)                 141.0           141.6
+IR drop, worst rail                        0.08%           0.08%
+Cell area (mm2)                            1.496           1.496
+=========================================  ==============  ==============
+
+The worst setup path at 7.5 ns is lane 3's Farrow copy register to its
+rotator product (``h_copy[3]`` to ``low_i_i[16]``) and the worst hold path
+lane 3's packer into its even bank's data input. Every own layout check
+passed (22 items). ``record`` was not applicable because the run wrote its
+figures to ``runs/signoff.csv`` with ``--record``.
+
+The ECO revision of run 19 read +0.123 ns of setup at 7.25 ns on the
+base's extracted wires. Its first round sized up two buffers
+(``u_lane3/fanout30086`` and ``u_lane3/u_rotator/place22242`` to
+``sg13g2_buf_4``), and its second, on the wires extracted after the first,
+one gate (``u_lane3/u_rotator/_08947_`` to ``sg13g2_a21o_2``). Its
+sign-off passed:
+
+    SIGNOFF PASS whitchurch_fdc_eco: 29 passed; not applicable: lock,
+      rebuilt, levels, faults, record
+
+=========================================  ==============  ==============
+Sign-off, run 19                           Base            ECO revision
+=========================================  ==============  ==============
+Clock                                      7.5 ns          7.25 ns
+Verdict                                    PASS            PASS
+Setup, func, slow (ns)                     +0.373          +0.150
+Hold, func, fast (ns)                      +0.031          +0.031
+Cells resized / moved / added (sign-off)   --              3 / 3 / 0
+Nets rerouted (sign-off's count)           --              8
+Instances changed / area added             --              0.00% / 0.00%
+Power on the workload (mW)                 141.6           146.4
+frozen, equiv                              --              pass, pass
+=========================================  ==============  ==============
+
+The ECO revision's worst setup path is lane 1's rate accumulator to its
+delay flag. Every own layout check passed on it, ``make eco-caps`` passed
+and its second call failed as it must (17.20% of instances and 9.47% of
+area from the placed database to the routed base), and ``make signoff``
+exited with status 0. ``runs/signoff.csv`` holds both runs' figures, the
+ECO revision's for the first time.
+
+Not run in this record: ``signoff run --release`` on either configuration,
+a whole ``make signoff`` from a clean clone at commit 92ace85 (run 19 reused
+run 18's stages up to placement), and the hand-off views of run 19.

@@ -16,7 +16,7 @@ updates take effect at a programmed sample count.
 ![Routed layout](doc/images/routed.png)
 
 The picture (drawn by `make picture-routed`) shows the routed design of run
-18: the eight SRAMs in four rows on the west side, each lane's memory logic
+19: the eight SRAMs in four rows on the west side, each lane's memory logic
 and read registers along its row's pins, the Farrow and rotator stages
 between the rows and the east column, the combiner and command port in the
 east column, and the empty keep-out for the process monitor at the
@@ -24,52 +24,53 @@ north-east corner.
 
 ## Status
 
-The base revision at 133.3 MHz is **not signed off at this commit**. Run
-18 built it by `make signoff` from a clean clone with an empty build folder
-(flow at commit 60571bf; the sign-off was run again at commit 6420e11 in the
-same build folder, where every flow stage was current by its content
-stamp). Its sign-off passed 26 checks and failed three. `crossings` failed
-on the configuration's reset entries, which commit 92ace85 corrects
-(`--only crossings` on run 18 then passed). `electrical` and `clocks`
-failed on the clock tree: two buffers of lane 3's accumulator branch drove
-16 loads (limit 8), and registers hung on upper tree nodes up to 530 um
-away, which gave `u_combiner/lane_enable[3]` 303 ps of clock slew at the
-typical corner (limit 150). `flow/hooks/cts_repair.tcl` corrects both at
-92ace85; run 19, run 18's placement rebuilt from the clock tree with it,
-had not finished when this commit was made. Every own layout check passed
-on run 18. The last signed-off base is run 17's (RTL of commit d0e974b,
-`SIGNOFF PASS` at commit 8cf4f71).
+The base revision at 133.3 MHz is **signed off** on run 19:
+`SIGNOFF PASS whitchurch_fdc` (28 checks passed, none open) from `make
+signoff SIGNOFF_ARGS=--record` at commit 92ace85, and every own layout check
+passed. Run 19 is run 18's placement rebuilt from the clock tree in the
+same build folder. Run 18 had built the base by `make signoff` from a clean
+clone with an empty build folder (flow at commit 60571bf, sign-off again at
+6420e11); its sign-off failed three checks, `crossings` on the
+configuration's reset entries and `electrical` and `clocks` on the clock
+tree (two buffers driving 16 loads, and 303 ps of clock slew where
+registers hung on upper tree nodes up to 530 um away), which commit
+92ace85 corrects.
 
-The 137.9 MHz ECO revision is built from the routed base by
-`flow/hooks/eco_round.tcl`, which resizes and moves cells on the extracted
-wires and routes again only what changed. On run 18's base it resized two
-cells. Its sign-off passed `frozen`, `equiv` and `slack` and the caps, and
-failed the three checks that it inherits from the base and `record`, since
-`runs/signoff.csv` has no row for it yet. On run 17's base the same round
-passed every check but `record`.
+The 137.9 MHz ECO revision is **signed off** on run 19 as well:
+`SIGNOFF PASS whitchurch_fdc_eco` (29 checks passed, none open) in the same
+`make signoff`, which exited with status 0. It is run 19's routed base
+after two ECO rounds of `flow/hooks/eco_round.tcl` at 7.25 ns, which
+resized three cells and added none (0.00% of instances and of area against
+the caps of 4% and 2%), with `frozen` and `equiv` passing against the base.
 
-Targets against measured results follow. The base column is run 18's
-sign-off at commit 6420e11 and the ECO column its ECO revision's, in the
-same run (record R08 gives the detail).
+Not yet done for release 1.0: a whole `make signoff` from a clean clone at
+the release commit (run 19 reused run 18's stages up to placement, whose
+content stamps were current), `signoff run --release` on both
+configurations, and the hand-off views of run 19 (those of run 18's base and
+ECO revision were written and read back).
 
-| Target | Limit | Base, 133.3 MHz (run 18) | ECO revision, 137.9 MHz (run 18) | State |
+Targets against measured results follow. Both columns are sign-off's
+figures from run 19 at commit 92ace85 (record R08 gives the detail, and
+`runs/signoff.csv` holds both revisions' figures).
+
+| Target | Limit | Base, 133.3 MHz (run 19) | ECO revision, 137.9 MHz (run 19) | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL: crossings, electrical, clocks | FAIL: the same and record | open |
+| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | met |
 | Throughput | >= 133.3 / 137.9 MS/s | 133.33 MS/s | 137.93 MS/s | met |
 | Output latency | 7 cycles, read-to-output <= 18 | 7 cycles (bench) | 7 cycles | met |
 | Bench, coverage, mutants | pass, >= 90% lines and branches | pass; lines 99.4%, branches 99.0%; mutants 93% and 95% | pass | met |
-| Placed setup slack, slow, 7.5 ns | about -0.375 ns or better | -0.111 ns | -- | met |
-| Setup, both modes, every corner | >= 0 | +0.297 ns (func, slow); +0.047 ns read at 7.25 ns | +0.156 ns (func, slow, 7.25 ns) | met |
-| Hold, both modes, every corner | >= 0 | +0.019 ns (func, fast) | +0.019 ns | met |
-| Slew, load, fanout | Liberty and SDC limits | 2 clock buffers at fanout 16 (limit 8) | the same | open, fixed in 92ace85 |
-| Clocks | clock-pin slew 150 ps, port-register skew | 303 ps at 5 pins (typical); port skew 0.15 ns, skew 0.52 ns | the same | open, fixed in 92ace85 |
-| Crossings | every crossing listed | reset entries named stage 2 | the same | fixed in 92ace85 (passes on run 18) |
-| Static IR drop | <= 3% per rail | 0.08% (0.95 mV), 141.0 mW on the workload | 0.08%, 145.8 mW | met |
+| Placed setup slack, slow, 7.5 ns | about -0.375 ns or better | -0.111 ns (run 18's placement) | -- | met |
+| Setup, both modes, every corner | >= 0 | +0.373 ns (func, slow); the base reads +0.123 ns at 7.25 ns | +0.150 ns (func, slow, 7.25 ns) | met |
+| Hold, both modes, every corner | >= 0 | +0.031 ns (func, fast) | +0.031 ns | met |
+| Slew, load, fanout, port buffers | Liberty and SDC limits | 0 pins over | 0 pins over | met |
+| Clocks | clock-pin slew, port-register skew | clock-pin slew 64 ps (typical), port skew 0.18 ns, skew 0.44 ns | the same | met |
+| Crossings | every crossing listed | pass | pass | met |
+| Static IR drop | <= 3% per rail | 0.08% (0.97 mV), 141.6 mW on the workload | 0.08%, 146.4 mW | met |
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | met |
 | Equivalence, structure, gate-level bench | pass | pass | pass; frozen passes | met |
-| ECO caps | <= 4% of instances, <= 2% of area | -- | 0.00%, 0.00% (2 resized, 1 moved) | met |
+| ECO caps | <= 4% of instances, <= 2% of area | -- | 0.00%, 0.00% (3 resized) | met |
 | Starting utilization | 52 +- 1% | 51.95% (floorplan check, CI at 92ace85) | same outline | met |
-| Outline | 3:2, long edges north and south; die 4.20e6 to 4.29e6 um2 | 2,525.76 x 1,685.88 um, 4.258e6 um2 | same | met |
+| Outline | 3:2, long edges north and south; die 4.20e6 to 4.29e6 um2 | 2,525.76 x 1,685.88 um, 4.258e6 um2 | the same | met |
 | Keep-out | no cells, no Metal1 to Metal3 | 0 cells, 0 shapes (database and GDS) | the same | met |
 | TopMetal2 | nothing drawn | 0 shapes | 0 shapes | met |
 | Scan | 8 chains, 6 + 2, within 10% | 1,191 to 1,192 and 606 flops; flush passes on the final netlist | the same | met |
@@ -89,8 +90,6 @@ checks (scan flush, four-state, routed floorplan and keep-out, TopMetal2,
 ECO caps).
 
 Open, in order:
-- Sign-off of both revisions on run 19's tree (`electrical`, `clocks`), with
-  `--record` so that `runs/signoff.csv` gains the ECO revision's row.
 - Release 1.0: one whole `make signoff` from a clean clone at the release
   commit, then `signoff run --release` on both configurations, and the
   hand-off views of both revisions from that run. `make handoff`, `make
@@ -114,9 +113,11 @@ Open, in order:
   Steiner estimates; the closing round exists because one pass left a few
   picoseconds of miss on rerouted nets. The ECO rounds keep 0.15 ns of
   margin for the same reason.
-- Clock skew across the register tree is about 0.5 ns, most of it inside
-  the ungated branch along the macro rows and inside each lane's path
-  branch; the gated branches were not balanced (record R08, section 4).
+- Clock skew across the register tree is 0.44 ns (run 19), most of it
+  inside the ungated branch along the macro rows and inside each lane's
+  path branch, and lane 1's accumulator branch arrives about 0.25 ns after
+  its path branch; the gated branches were not balanced (record R08,
+  section 4).
   `clock_tree_synthesis -balance_levels` stopped in the project's SRAM
   clock hook, which expects the stock leaf names.
 - The scheduler's hold register in each bank still loads from the single
