@@ -402,6 +402,15 @@ area from the placed database to the routed base), and ``make signoff``
 exited with status 0. ``runs/signoff.csv`` holds both runs' figures, the
 ECO revision's for the first time.
 
-Not run in this record: ``signoff run --release`` on either configuration,
-a whole ``make signoff`` from a clean clone at commit 92ace85 (run 19 reused
+``signoff run --release`` on run 19's databases at commit e353759, which
+changed only documents, ``runs/signoff.csv`` and the pending list since
+92ace85, then passed for both:
+
+    SIGNOFF PASS whitchurch_fdc: 29 passed; not applicable: lock, frozen,
+      rebuilt, levels, faults
+    SIGNOFF PASS whitchurch_fdc_eco: 30 passed; not applicable: lock,
+      rebuilt, levels, faults
+
+Not run in this record: a whole ``make signoff`` from a clean clone at one
+commit that passes (run 18 was one and failed three checks; run 19 reused
 run 18's stages up to placement), and the hand-off views of run 19.
