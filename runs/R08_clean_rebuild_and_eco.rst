@@ -411,6 +411,12 @@ changed only documents, ``runs/signoff.csv`` and the pending list since
     SIGNOFF PASS whitchurch_fdc_eco: 30 passed; not applicable: lock,
       rebuilt, levels, faults
 
+``make handoff`` and ``make handoff-eco`` then wrote both revisions' views
+of run 19, and ``make handoff-check`` and ``make handoff-check-eco`` read
+them back against each revision's own sign-off within tolerance at every
+corner (358 port figures each; nearest, the latest change of
+``rsp_tdata[6]`` at the slow corner, 0.170 ns against 0.200 ns).
+
 Not run in this record: a whole ``make signoff`` from a clean clone at one
 commit that passes (run 18 was one and failed three checks; run 19 reused
-run 18's stages up to placement), and the hand-off views of run 19.
+run 18's stages up to placement).

@@ -45,12 +45,12 @@ the caps of 4% and 2%), with `frozen` and `equiv` passing against the base.
 
 With the release bars, `signoff run --release` on run 19's databases at
 commit e353759 gave `SIGNOFF PASS whitchurch_fdc` (29 checks) and `SIGNOFF
-PASS whitchurch_fdc_eco` (30 checks, `record` now compared). Not yet done
-for release 1.0: a whole `make signoff` from a clean clone at the release
-commit (run 19 reused run 18's stages up to placement, whose content stamps
-were current), and the hand-off views of run 19 (those of run 18's base and
-ECO revision were written and read back), so no release commit is named
-yet.
+PASS whitchurch_fdc_eco` (30 checks, `record` now compared). `make handoff`,
+`make handoff-eco` and their read-back checks then passed on run 19's two
+revisions at every corner. Not yet done for release 1.0: a whole `make
+signoff` from a clean clone at the release commit (run 19 reused run 18's
+stages up to placement, whose content stamps were current), so no release
+commit is named yet.
 
 Targets against measured results follow. Both columns are sign-off's
 figures from run 19 at commit 92ace85 (record R08 gives the detail, and
@@ -95,9 +95,8 @@ ECO caps).
 Open, in order:
 - Release 1.0: one whole `make signoff` from a clean clone at the release
   commit, then `signoff run --release` on both configurations again, and
-  the hand-off views of both revisions from that run. `make handoff`, `make
-  handoff-eco` and their read-back checks passed on run 18's base and ECO
-  revision.
+  the hand-off views of both revisions from that run, and a short Release
+  section naming the commit.
 
 ## Known weaknesses
 
