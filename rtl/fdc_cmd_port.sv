@@ -225,8 +225,8 @@ module fdc_cmd_port (
   logic [1:0]  word_index;
   logic        reads_flags;
 
-  // The stream closes one edge before the parser enters reset and opens one
-  // edge after it leaves, so no word is taken by a parser that is clearing
+  // The stream closes one edge before the parser enters reset and opens on
+  // the edge that releases it, so no word is taken by a parser in reset
   assign cmd_tready = port_enable
                    && (state == DISCARD || ((state == HEADER || state == DATA) && !rsp_tvalid));
 

@@ -22,8 +22,8 @@ module fdc_reset_sync (
     stage3_n <= stage2_n;
   end
 
-  // The ports close one edge before the logic enters reset and open one edge
-  // after it leaves, so no transfer completes into logic that is clearing.
+  // The ports close one edge before the logic enters reset and open on the
+  // edge that releases it, so no transfer completes into logic in reset.
   assign port_enable = scan_mode ? rst_in_n : (stage2_n & stage3_n);
 
   // Scan mode hands the reset pin straight to the flops it drives

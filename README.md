@@ -125,9 +125,6 @@ Open, in order:
 - The scheduler's hold register in each bank still loads from the single
   `read_capture` flop (64 enables); only the read register's enables were
   split by byte.
-- `fdc_reset_sync.sv` and `fdc_cmd_port.sv` say that the ports open one edge
-  after the logic leaves reset; both in fact open at the same edge, the
-  third after the release, and the first transfer is taken at the fourth.
 - Three mutants survive the mutation run (`fdc_apply_compare.sv:65`,
   `fdc_read_sched.sv:139` and `:150`), whose own proof gives up on them.
   SBY proofs show each equal to the design at its unit's ports
