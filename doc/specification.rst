@@ -398,7 +398,10 @@ a reset falling between edges changed the output ports asynchronously, so
 the reset synchronizer now takes assertion on a clock edge as well
 (section 6). Run 17's timing at 7.25 ns showed each bank's single read
 capture strobe, buffered out to 64 enables, 61 ps short, so each byte of
-the read register now has its own strobe (``fdc_read_byte``).
+the read register now has its own strobe (``fdc_read_byte``). Commit
+4d97b1b corrected two comments in ``fdc_reset_sync`` and ``fdc_cmd_port``
+on the edge at which the ports open. The synthesized database of run 20 is
+byte for byte that of run 18, so the freeze still stands at 60571bf.
 
 12 Timing ECO
 =============
