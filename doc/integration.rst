@@ -22,6 +22,24 @@ The square at the block's north-east corner, one fifth of its height on a
 side, is kept free of cells and of Metal1 to Metal3 for the chip's process
 monitor. The chip routes nothing on Metal1 to Metal3 there either.
 
+The block contains no metal or active fill. On run 19's GDS the kit's
+density rules read the global densities in the table below, so the chip's
+fill step must fill the block's area outside the keep-out. The block's
+timing views include no fill capacitance.
+
+=========  ===========  =========
+Layer      Density (%)  Minimum
+=========  ===========  =========
+Activ      30.0         35
+GatPoly    17.9         15
+Metal1     25.7         35
+Metal2     12.8         35
+Metal3     17.5         35
+Metal4     11.4         35
+Metal5     11.4         35
+TopMetal1  13.5         25
+=========  ===========  =========
+
 2 Clocks and resets
 ===================
 

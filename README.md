@@ -105,8 +105,15 @@ Open, in order:
   as the integration notes state; the chip's own drop adds to it.
 - The DRC's extra rules were run once, on run 13, where four of their six
   parts found nothing and two had not finished after an hour; later runs
-  leave them out, as a release does for a block of this size. Density was
-  not checked.
+  leave them out, as a release does for a block of this size.
+- The block has no metal or active fill, so the kit's density rules fail on
+  it. Run once on run 19's GDS (`signoff run --only drc` with
+  `decks.density = true` in a configuration outside the repository), they
+  read global densities of 30.0% on Activ and 11.4% to 25.7% on Metal1 to
+  Metal5 against a minimum of 35%, and 13.5% on TopMetal1 against 25%, with
+  the 800 um windows under 25% on the same layers. The chip's fill step must
+  fill the block's area (integration notes, section 1), and the timing
+  views carry no fill capacitance.
 - Placement repeats exactly for the same RTL, scripts and thread count
   (run 18 and trial 18 both read -0.111 ns placed). The placed slack of runs
   13 (-0.140 ns) and 15 (-0.581 ns) differed because their scripts did; which
