@@ -99,7 +99,7 @@ wires of the nets that those cells touch.
 from the base's final database, and ``make handoff-eco`` writes the ECO
 revision's into ``build/handoff/eco`` from its own, at 7.25 ns. The ECO
 recipe is the base's with the ECO revision's period and results folder.
-Both were run on runs 18 and 19, the base and its ECO revision. Each folder holds
+Both were run on runs 18, 19 and 20, the base and its ECO revision. Each folder holds
 the files listed in the table below.
 
 =================================  ===============  ===============================================
@@ -218,10 +218,10 @@ earliest output change is listed and not judged.
 
 The views of run 18's base and of its ECO revision, each against its own
 sign-off, both read back within these tolerances at every corner, and so
-did those of run 19, the signed-off revisions (nearest, ``rsp_tdata[6]``
-at the slow corner, 0.170 ns against 0.200 ns). Their
-figure nearest its tolerance was the latest output change of
-``rsp_tdata[0]`` at the slow corner, 0.168 ns against 0.200 ns, and the
+did those of run 19 and of run 20, the release build (nearest, in both
+revisions, ``rsp_tdata[6]`` at the slow corner, 0.170 ns against
+0.200 ns). Run 18's figure nearest its tolerance was the latest output
+change of ``rsp_tdata[0]`` at the slow corner, 0.168 ns against 0.200 ns, and the
 earliest change of ``cmd_tready`` came 0.43 ns before its view's at the
 slow corner.
 

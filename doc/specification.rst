@@ -270,9 +270,10 @@ Every path between the two clocks, and from each reset port, is bounded at
 7.25 ns with ``set_max_delay -ignore_clock_latency`` and has no hold check.
 The design is built for the ECO clock. The repair stage after routing aims
 for 0.3 ns of setup margin at 7.5 ns, so that few paths fail at 7.25 ns.
-Run 19's base closed with 0.373 ns at 7.5 ns and reads +0.123 ns at
-7.25 ns on the same database (run 18's closed with 0.297 ns and read
-+0.047 ns, run 17's with 0.189 ns and -0.061 ns).
+The base of runs 19 and 20 (one database, built twice) closed with
+0.373 ns at 7.5 ns and reads +0.123 ns at 7.25 ns on the same database
+(run 18's closed with 0.297 ns and read +0.047 ns, run 17's with 0.189 ns
+and -0.061 ns).
 
 9 Floorplan
 ===========
@@ -439,14 +440,14 @@ it touches on global routes (-0.209 ns where the extracted wires read
 change on a fully routed database stops with a segmentation fault in
 ``GlobalRouter::addDirtyNet`` (run record R08).
 
-Run 19's base reads +0.123 ns of setup at 7.25 ns on its extracted wires,
-and its ECO revision resized three cells and passed sign-off with
-+0.150 ns of setup at 7.25 ns and +0.031 ns of hold (run record R08). The
-specification's caps are given in the table below with the use that run
-19's revision made of them.
+The base of runs 19 and 20 reads +0.123 ns of setup at 7.25 ns on its
+extracted wires, and its ECO revision resized three cells and passed
+sign-off with +0.150 ns of setup at 7.25 ns and +0.031 ns of hold (run
+records R08 and R09). The specification's caps are given in the table
+below with the use that the revision of run 20 made of them.
 
 ==============================================  ========  ===========
-Cap                                             Limit     Run 19
+Cap                                             Limit     Run 20
 ==============================================  ========  ===========
 Instances added, removed, resized or moved      4%        0.00%
 Standard-cell area added                        2%        0.00%

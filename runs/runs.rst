@@ -52,6 +52,9 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 19     base      routed      -0.057    --        -0.073    0         0      --          R08
 19     base      repaired    +0.373    --        +0.031    0         0      --          R08
 19     base      signed off  +0.373    0         +0.031    0         0      1.50        R08
+19     eco       signed off  +0.150    0         +0.031    0         0      1.50        R08
+20     base      signed off  +0.373    0         +0.031    0         0      1.50        R09
+20     eco       signed off  +0.150    0         +0.031    0         0      1.50        R09
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -80,4 +83,8 @@ and its sign-off rows sign-off's figures of the base and of its ECO
 revision at 7.25 ns, both of which failed three checks on the clock tree
 and the configuration (record R08). Run 19 is run 18's placement rebuilt from the clock
 tree at commit 92ace85 with the tree's fanout and leaf fix, with sign-off's
-figures of its base (SIGNOFF PASS) and of its ECO revision.
+figures of its base (SIGNOFF PASS) and of its ECO revision (SIGNOFF PASS,
+at 7.25 ns). Run 20 is the release build: one ``make signoff`` from a clean
+clone of commit 4d97b1b with an empty build folder, with sign-off's figures
+of both revisions (SIGNOFF PASS each). Its databases from synthesis on
+repeat those of runs 18 and 19 (record R09).

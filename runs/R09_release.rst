@@ -1,0 +1,131 @@
+==============================================================================
+R09 Release 1.0: clean build of both revisions
+==============================================================================
+
+1 Run
+=====
+
+Run 20 is the release build. A clone of commit 4d97b1b was made with an
+empty build folder and an empty HOME, and ``make signoff
+SIGNOFF_ARGS=--record CORES=8`` was started in it once. It built the base
+from the RTL to GDS, signed it off, built the ECO revision from the base's
+final database, signed that off, and ran the project's own layout checks
+on both. It exited with status 0 after 2 h 19 min of wall time.
+
+Commit 4d97b1b differs from 92ace85 (run 19's scripts) only in documents,
+run records, the pending list and two RTL comments. The comments sit on their own lines, so no code
+moved, and the synthesized database of run 20 is byte for byte that of
+run 18. The flow repeated itself exactly from there on at 8 threads: the
+placed, clock-tree and detailed-routed databases, the closed base
+(``6_final.odb``) and the ECO revision's final database are byte for byte
+those of run 19. Global routing's database differs in its bytes, while
+its log matches run 19's line for line apart from paths and times. The
+GDS files of both revisions differ only in the dates of their library and
+structure records.
+
+The stage times of run 20 are given in the table below beside run 18's.
+Run 18 built a different clock tree (before commit 92ace85), so its
+stages after the tree did different work. CI (8 threads) ran beside run 20
+for its first 18 minutes, and a DRC run (4 threads) during its global and
+detailed routing.
+
+==========================================  ===========  ===========
+Stage                                       Run 18 (min) Run 20 (min)
+==========================================  ===========  ===========
+Synthesis                                   3.2          2.6
+Floorplan                                   1.3          0.9
+Placement                                   12.9         9.1
+Clock tree                                  2.2          1.6
+Global routing                              11.5         9.3
+Detailed routing and fill                   30.2         24.0
+Repair stage on extracted wires             39.0         22.4
+Timing round (finish)                       20.3         14.4
+Closing round with extraction               15.6         12.3
+Final reports and GDS                       10.0         3.7
+Flow, synthesis to closed GDS               144          100.5
+Base sign-off and layout checks             --           16.5
+ECO rounds, reports and GDS                 --           21
+ECO sign-off, layout checks and caps        --           18
+``make signoff`` in all                     --           139.3
+==========================================  ===========  ===========
+
+2 Verdicts
+==========
+
+Both sign-off runs passed:
+
+    SIGNOFF PASS whitchurch_fdc: 28 passed; not applicable: lock, frozen,
+      rebuilt, levels, faults, record
+    SIGNOFF PASS whitchurch_fdc_eco: 29 passed; not applicable: lock,
+      rebuilt, levels, faults, record
+
+``record`` was not applicable because both runs wrote their figures with
+``--record``. The figures equal run 19's, so ``runs/signoff.csv`` did not
+change. The main ones are given in the table below.
+
+=========================================  ==============  ==============
+Sign-off, run 20                           Base            ECO revision
+=========================================  ==============  ==============
+Clock                                      7.5 ns          7.25 ns
+Setup, func, slow (ns)                     +0.373          +0.150
+Setup, shift, slow (ns)                    +0.839          +0.839
+Hold, func, fast (ns)                      +0.031          +0.031
+Clock latency / skew (ns)                  2.55 / 0.44     2.55 / 0.44
+Port skew (ns)                             0.18            0.18
+Clock pin slew, typical (ps)               64              64
+Power on the workload (mW)                 141.6           146.4
+IR drop, worst rail                        0.08%           0.08%
+Cell area (mm2)                            1.496           1.496
+Die (um)                                   2525.76 x       the same
+                                           1685.88
+Cells resized / moved / added              --              3 / 3 / 0
+Instances changed / area added             --              0.00% / 0.00%
+frozen, equiv                              --              pass, pass
+=========================================  ==============  ==============
+
+Every own layout check passed on both revisions (routed floorplan and
+keep-out, scan chains and flush, four-state on RTL and netlist,
+TopMetal2). ``make eco-caps`` passed (96,988 base instances, 3 resized,
+12.7 um2 added), and its second call failed as it must (17.20% of
+instances and 9.47% of area from the placed database to the routed base).
+
+3 Release bars
+==============
+
+``signoff run --release`` was then run on each revision's databases in
+the same clone, each into a folder of its own.
+
+Both passed (15 and 16 minutes, 7 threads each):
+
+    SIGNOFF PASS whitchurch_fdc: 29 passed; not applicable: lock, frozen,
+      rebuilt, levels, faults
+    SIGNOFF PASS whitchurch_fdc_eco: 30 passed; not applicable: lock,
+      rebuilt, levels, faults
+
+Over the plain runs they add ``record``, which compared each revision's
+figures with ``runs/signoff.csv`` (17 items each), and they leave out the
+kit's extra DRC rules, as every release of a block over 10,000 cells
+does. The same three mutant survivors were noted as in run 19 (proved
+equal at their units' ports in ``formal/``).
+
+4 Hand-off views
+================
+
+``make handoff`` and ``make handoff-eco`` wrote both revisions' views in
+the same clone (5.5 minutes each).
+
+``make handoff-check`` and ``make handoff-check-eco`` then read both sets
+back under the test top and passed at every corner, 358 port figures each
+(4 minutes each). The figure nearest its tolerance was again the latest
+change of ``rsp_tdata[6]`` at the slow corner, 0.170 ns against 0.200 ns,
+in both revisions. Each mode's standalone SDC read cleanly in a plain
+``sta`` session, and its port constraints matched the project's (36 each).
+
+5 Not run
+=========
+
+The kit's extra DRC rules were left out, as at every release of a block
+over 10,000 cells. The density rules were run once, on run 19's GDS,
+whose layout run 20 repeats, and fail because the block has no fill
+(integration notes, section 1). No ECO was needed beyond the two rounds
+that ``make signoff`` runs.

@@ -16,7 +16,7 @@ updates take effect at a programmed sample count.
 ![Routed layout](doc/images/routed.png)
 
 The picture (drawn by `make picture-routed`) shows the routed design of run
-19: the eight SRAMs in four rows on the west side, each lane's memory logic
+19, whose layout run 20 repeats: the eight SRAMs in four rows on the west side, each lane's memory logic
 and read registers along its row's pins, the Farrow and rotator stages
 between the rows and the east column, the combiner and command port in the
 east column, and the empty keep-out for the process monitor at the
@@ -24,45 +24,45 @@ north-east corner.
 
 ## Status
 
-The base revision at 133.3 MHz is **signed off** on run 19:
-`SIGNOFF PASS whitchurch_fdc` (28 checks passed, none open) from `make
-signoff SIGNOFF_ARGS=--record` at commit 92ace85, and every own layout check
-passed. Run 19 is run 18's placement rebuilt from the clock tree in the
-same build folder. Run 18 had built the base by `make signoff` from a clean
-clone with an empty build folder (flow at commit 60571bf, sign-off again at
-6420e11); its sign-off failed three checks, `crossings` on the
-configuration's reset entries and `electrical` and `clocks` on the clock
-tree (two buffers driving 16 loads, and 303 ps of clock slew where
-registers hung on upper tree nodes up to 530 um away), which commit
-92ace85 corrects.
+Release 1.0 is commit 4d97b1b. Both revisions are **signed off** on run 20,
+one `make signoff SIGNOFF_ARGS=--record CORES=8` from a clean clone of that
+commit with an empty build folder and an empty HOME. It built the base and
+the ECO revision from the committed files and exited with status 0 after
+2 h 19 min (record R09).
 
-The 137.9 MHz ECO revision is **signed off** on run 19 as well:
-`SIGNOFF PASS whitchurch_fdc_eco` (29 checks passed, none open) in the same
-`make signoff`, which exited with status 0. It is run 19's routed base
-after two ECO rounds of `flow/hooks/eco_round.tcl` at 7.25 ns, which
-resized three cells and added none (0.00% of instances and of area against
-the caps of 4% and 2%), with `frozen` and `equiv` passing against the base.
+- The base at 133.3 MHz: `SIGNOFF PASS whitchurch_fdc` (28 checks passed,
+  none open).
+- The ECO revision at 137.9 MHz: `SIGNOFF PASS whitchurch_fdc_eco` (29
+  checks passed, none open). Two rounds of `flow/hooks/eco_round.tcl` at
+  7.25 ns on the routed base resized three cells and added none (0.00% of
+  instances and of area against the caps of 4% and 2%), and `frozen` and
+  `equiv` passed against the base.
 
-With the release bars, `signoff run --release` on run 19's databases at
-commit e353759 gave `SIGNOFF PASS whitchurch_fdc` (29 checks) and `SIGNOFF
-PASS whitchurch_fdc_eco` (30 checks, `record` now compared). `make handoff`,
-`make handoff-eco` and their read-back checks then passed on run 19's two
-revisions at every corner. Not yet done for release 1.0: a whole `make
-signoff` from a clean clone at the release commit (run 19 reused run 18's
-stages up to placement, whose content stamps were current), so no release
-commit is named yet.
+Every own layout check passed on both revisions. With the release bars,
+`signoff run --release` on run 20's databases at the same commit gave
+`SIGNOFF PASS whitchurch_fdc` (29 checks) and `SIGNOFF PASS
+whitchurch_fdc_eco` (30 checks, `record` compared with `runs/signoff.csv`).
+`make handoff` and `make handoff-eco` wrote both revisions' views, and
+`make handoff-check` and `make handoff-check-eco` read them back within
+tolerance at every corner.
+
+The placed, routed and final databases of run 20 repeat those of run 19
+byte for byte, so the flow repeats itself exactly at a pinned thread
+count. Run 19 was run 18's placement rebuilt from the clock tree at commit
+92ace85, after run 18, the first clean build, had failed `crossings`,
+`electrical` and `clocks` (record R08).
 
 Targets against measured results follow. Both columns are sign-off's
-figures from run 19 at commit 92ace85 (record R08 gives the detail, and
-`runs/signoff.csv` holds both revisions' figures).
+figures from run 20 at commit 4d97b1b (records R08 and R09 give the
+detail, and `runs/signoff.csv` holds both revisions' figures).
 
-| Target | Limit | Base, 133.3 MHz (run 19) | ECO revision, 137.9 MHz (run 19) | State |
+| Target | Limit | Base, 133.3 MHz (run 20) | ECO revision, 137.9 MHz (run 20) | State |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | met |
 | Throughput | >= 133.3 / 137.9 MS/s | 133.33 MS/s | 137.93 MS/s | met |
 | Output latency | 7 cycles, read-to-output <= 18 | 7 cycles (bench) | 7 cycles | met |
 | Bench, coverage, mutants | pass, >= 90% lines and branches | pass; lines 99.4%, branches 99.0%; mutants 93% and 95% | pass | met |
-| Placed setup slack, slow, 7.5 ns | about -0.375 ns or better | -0.111 ns (run 18's placement) | -- | met |
+| Placed setup slack, slow, 7.5 ns | about -0.375 ns or better | -0.111 ns (runs 18 and 20) | -- | met |
 | Setup, both modes, every corner | >= 0 | +0.373 ns (func, slow); the base reads +0.123 ns at 7.25 ns | +0.150 ns (func, slow, 7.25 ns) | met |
 | Hold, both modes, every corner | >= 0 | +0.031 ns (func, fast) | +0.031 ns | met |
 | Slew, load, fanout, port buffers | Liberty and SDC limits | 0 pins over | 0 pins over | met |
@@ -72,7 +72,7 @@ figures from run 19 at commit 92ace85 (record R08 gives the detail, and
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | met |
 | Equivalence, structure, gate-level bench | pass | pass | pass; frozen passes | met |
 | ECO caps | <= 4% of instances, <= 2% of area | -- | 0.00%, 0.00% (3 resized) | met |
-| Starting utilization | 52 +- 1% | 51.95% (floorplan check, CI at 92ace85) | same outline | met |
+| Starting utilization | 52 +- 1% | 51.95% (floorplan check, CI at 4d97b1b) | same outline | met |
 | Outline | 3:2, long edges north and south; die 4.20e6 to 4.29e6 um2 | 2,525.76 x 1,685.88 um, 4.258e6 um2 | the same | met |
 | Keep-out | no cells, no Metal1 to Metal3 | 0 cells, 0 shapes (database and GDS) | the same | met |
 | TopMetal2 | nothing drawn | 0 shapes | 0 shapes | met |
@@ -92,11 +92,24 @@ the hand-off views with their read-back check, and the project's own
 checks (scan flush, four-state, routed floorplan and keep-out, TopMetal2,
 ECO caps).
 
-Open, in order:
-- Release 1.0: one whole `make signoff` from a clean clone at the release
-  commit, then `signoff run --release` on both configurations again, and
-  the hand-off views of both revisions from that run, and a short Release
-  section naming the commit.
+Open: nothing that sign-off or its release bars judge. The weaknesses
+below are known and stay listed.
+
+## Release 1.0
+
+Release 1.0 is commit 4d97b1b, built and signed off by run 20 (record R09).
+Later commits change only documents and run records. The release consists
+of the items in the table below. Layouts and views are not committed: `make
+signoff`, `make handoff` and `make handoff-eco` rebuild them from the
+release commit.
+
+| Item | Made by | Result |
+|---|---|---|
+| Base GDS, 133.3 MHz | `make signoff` (`build/flow/results/ihp-sg13g2/whitchurch_fdc/base/6_final.gds`) | SIGNOFF PASS (28), `--release` PASS (29) |
+| ECO revision GDS, 137.9 MHz | `make signoff` (`.../whitchurch_fdc/eco/6_final.gds`) | SIGNOFF PASS (29), `--release` PASS (30), caps 0.00% / 0.00% |
+| Hand-off views of each revision: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC for `func` and `shift` | `make handoff`, `make handoff-eco` (`build/handoff/base`, `build/handoff/eco`) | read back by `make handoff-check` and `make handoff-check-eco`, every corner |
+| Sign-off figures of both revisions | `runs/signoff.csv` | written by run 20's `--record` |
+| Documents | `doc/` (specification, interface, integration notes, design review), `runs/` | -- |
 
 ## Known weaknesses
 
@@ -166,14 +179,14 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the bench
 again at the ECO revision's 7.25 ns, the SBY proofs, the flow through placement, `signoff run --early` on the placed
 database, the floorplan and scan check, the scan flush on the placed
 netlist and the four-state check on the RTL, and draws the placed picture.
-From a clean clone with an empty HOME it passed in 24 minutes on 8 cores at
-commit 92ace85, beside a flow run on 8 more.
+From a clean clone with an empty HOME it passed in 18 minutes on 8 cores at
+commit 4d97b1b, beside the release build on 8 more.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
-the repair stage and two closing timing rounds to GDS (2 h 24 min of flow
-on 8 cores in run 18), then, side by side, the base's own layout checks and
-whole `signoff run` (about 25 minutes) and the ECO revision (two ECO rounds
-on the routed base, about 20 minutes, then its layout checks with `FINAL`
+the repair stage and two closing timing rounds to GDS (100 minutes of flow
+on 8 cores in run 20), then, side by side, the base's own layout checks and
+whole `signoff run` (about 17 minutes) and the ECO revision (two ECO rounds
+on the routed base, about 21 minutes, then its layout checks with `FINAL`
 naming its results, the caps check `make eco-caps` and its own `signoff
 run`). `SIGNOFF_ARGS=--record` passes `--record` to both sign-off runs. Its
 failures are the next work. `make handoff` writes the base's hand-off views
