@@ -83,6 +83,32 @@ Instances changed / area added             --              0.00% / 0.00%
 frozen, equiv                              --              pass, pass
 =========================================  ==============  ==============
 
+The base of run 20 is compared with run 17's, the last base built before
+the RTL change of commit 60571bf, in the table below. The aims for the
+base were +0.25 ns or better at 7.5 ns and no worse than about -0.03 ns
+at 7.25 ns on the same routed database; both are met.
+
+=========================================  ==============  ==============
+Sign-off of the base                       Run 17          Run 20
+=========================================  ==============  ==============
+Verdict                                    PASS            PASS
+Setup, func, slow, 7.5 ns (ns)             +0.189          +0.373
+Setup at 7.25 ns, same database (ns)       -0.061          +0.123
+Hold, func, fast (ns)                      +0.034          +0.031
+Clock latency / skew (ns)                  2.59 / 0.54     2.55 / 0.44
+Port skew (ns)                             0.24            0.18
+Clock pin slew, typical (ps)               123             64
+Power on the workload (mW)                 141.3           141.6
+IR drop, worst rail                        0.12%           0.08%
+Cell area (mm2)                            1.496           1.496
+Logic cells / registers                    74,950 / 8,294  75,039 / 8,360
+Die (um)                                   2,523.36 x      2,525.76 x
+                                           1,682.10        1,685.88
+=========================================  ==============  ==============
+
+The die of run 20 is 4.258e6 um2, within the outline goal of 4.20e6 to
+4.29e6 um2 (``goals`` passed).
+
 Every own layout check passed on both revisions (routed floorplan and
 keep-out, scan chains and flush, four-state on RTL and netlist,
 TopMetal2). ``make eco-caps`` passed (96,988 base instances, 3 resized,
