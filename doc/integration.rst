@@ -145,9 +145,9 @@ Three things are not in the views. They carry no on-chip variation, since
 ``write_timing_model`` sets the derates aside, so their setup and hold
 values are nominal and the chip's own derates reach only the
 clock-to-output arcs. Each output has one clock-to-output delay per edge,
-the latest, and ``cmd_tready`` also changes 0.50 ns earlier than that at
-the slow corner (run 17, base), which the chip's hold check on it must
-allow for. The shift mode is left out, and the scan ports are timed in
+the latest, and ``cmd_tready`` also changes earlier than that, by 0.46 ns
+at the slow corner, 0.30 ns at the typical and 0.20 ns at the fast (run
+20, both revisions), which the chip's hold check on it must allow for. The shift mode is left out, and the scan ports are timed in
 shift with the netlist, the SPEF and ``whitchurch_fdc_shift.sdc``.
 
 5.3 Constraints

@@ -156,8 +156,9 @@ release commit.
 - The bench is at sign-off's limit of 12 runs, so the `livereset` run took
   the place of the second seed of `resets`.
 - The hand-off Liberty carries no on-chip variation and only the latest
-  clock-to-output; `cmd_tready` can change 0.50 ns earlier at the slow
-  corner than its view says (run 17, integration notes section 5.2).
+  clock-to-output; `cmd_tready` can change 0.46 ns earlier at the slow
+  corner than its view says (run 20, both revisions, integration notes
+  section 5.2).
 - The SDC does not limit clock-path slew, so no own clock-slew measurement
   is made; sign-off's clock check reads the slew at the typical corner.
 - The design is one flat level, so flat timing across a hierarchy does not
