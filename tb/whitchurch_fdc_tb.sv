@@ -2598,6 +2598,46 @@ module whitchurch_fdc_tb;
     fixed_samples = 1'b0;
   endtask
 
+  // Each update moves every lane to a new word with the apply count at 2 or 6
+  // modulo 8, where the refetch for that count meets the write slot of the
+  // odd or the even bank and waits one cycle. Its word then reaches the tap
+  // select with no cycle to spare. Delays of 8k + 4.5 samples take all four
+  // taps of that window from the word, each with a nonzero weight, and a gain
+  // of 682 keeps one input step visible in the output without saturating.
+  task automatic refetch_stage();
+    lane_state_t values [LANES];
+    longint      apply;
+    int          apply_phase [4];
+    int          whole [4][LANES];
+    apply_phase = '{2, 6, 2, 6};
+    whole       = '{'{20, 92, 164, 236}, '{44, 116, 188, 260}, '{28, 100, 172, 244}, '{52, 124, 196, 276}};
+
+    // A random round can leave an ARM pending far ahead, which would refuse
+    // these updates, so the stage starts from reset.
+    reset_both(RESET_LENGTH);
+    for (int k = 0; k < LANES; k++)
+      gap_percent[k] = 0;
+
+    foreach (apply_phase[i]) begin
+      for (int k = 0; k < LANES; k++) begin
+        values[k]           = '0;
+        values[k].delay     = (64'(whole[i][k]) << 53) | (64'd1 << 52);
+        values[k].phase     = 32'(k) << 30;
+        values[k].frequency = 32'h0040_0000;
+        values[k].gain      = 12'd682;
+        values[k].enable    = 1'b1;
+        write_lane(k, values[k]);
+      end
+      sync_commands();
+      apply = driven_count() + 200;
+      while (apply % 8 != apply_phase[i])
+        apply++;
+      send_arm(apply, 4'hf);
+      sync_commands();
+      wait_until_count(apply + 60);
+    end
+  endtask
+
   task automatic test_traffic();
     longint apply;
     int     choice;
@@ -2637,6 +2677,7 @@ module whitchurch_fdc_tb;
       end
       sync_commands();
     end
+    refetch_stage();
   endtask
 
   // ===========================================================================
