@@ -13,6 +13,9 @@ RESULTS      := $(FLOW_DIR)/results/ihp-sg13g2/whitchurch_fdc/base
 ECO_RESULTS  := $(FLOW_DIR)/results/ihp-sg13g2/whitchurch_fdc/eco
 ECO_LOGS     := $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/eco
 ECO_CONFIG   := signoff/whitchurch_fdc_eco.toml
+ECO1_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/whitchurch_fdc/eco_round1
+ECO1_LOGS    := $(FLOW_DIR)/logs/ihp-sg13g2/whitchurch_fdc/eco_round1
+ECO1_CONFIG  := signoff/whitchurch_fdc_eco_round1.toml
 STAGE        := scripts/stage.sh
 FLOW         := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
@@ -31,12 +34,15 @@ BACKEND      := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 ECO_BACKEND  := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_DIR) \
                 FLOW_VARIANT=eco NUM_CORES=$(CORES)
+ECO1_BACKEND := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_DIR) \
+                FLOW_VARIANT=eco_round1 NUM_CORES=$(CORES)
 
 # Routed checks read FINAL, the base's results or the ECO revision's.
 FINAL        ?= $(RESULTS)
 CHECKS_OUT   ?= build/checks/base
 
-.PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps signoff-eco early check-floorplan picture ci clean \
+.PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps signoff-eco eco-round1 signoff-eco-round1 early check-floorplan picture ci clean \
         check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed
 
 all: place check-floorplan early
@@ -161,6 +167,19 @@ eco: close
 	        $(ECO_ROUND) > $(ECO_LOGS)/6_0_round2.log && \
 	    cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
 	    $(ECO_BACKEND) do-6_report do-gds'
+
+# The first round alone, from the same extracted base wires, in a variant
+# folder of its own, so that each round of the revision is signed off. It
+# repeats the first round of eco exactly at the same thread count.
+eco-round1: eco
+	$(STAGE) eco_round1 eco "" "$(ECO1_RESULTS)/6_*" sh -c ' \
+	    mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) && \
+	    FDC_ROUND_START=$(RESULTS)/6_final.odb \
+	    FDC_ROUND_SPEF=slow=$(ECO_RESULTS)/6_0_base_slow.spef,fast=$(ECO_RESULTS)/6_0_base_fast.spef \
+	        FDC_CORE_PERIOD=7.25 FDC_ROUND_OUT=$(ECO1_RESULTS) FDC_ROUND_SETUP=0.15 \
+	        openroad -no_init -exit -threads $(CORES) flow/hooks/eco_round.tcl > $(ECO1_LOGS)/6_0_round1.log && \
+	    cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc && \
+	    $(ECO1_BACKEND) do-6_report do-gds'
 
 # The ECO's caps: 4% of instances changed, 2% of cell area added. The
 # second call must fail, since the placed database lacks the tree and the
@@ -332,13 +351,27 @@ signoff: close feed-points
 	    tail -n 1 build/signoff_base.log build/signoff_eco.log; \
 	    test $$checks -eq 0 && test $$verdict -eq 0 && test $$eco_verdict -eq 0
 
+# Each ECO round is signed off: both rounds together here, and the first
+# alone by signoff-eco-round1 in its own variant folder.
 signoff-eco: eco
 	$(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CHECKS_OUT=build/checks/eco; \
 	    checks=$$?; \
 	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
 	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco; \
 	    verdict=$$?; \
-	    test $$checks -eq 0 && test $$verdict -eq 0
+	    $(MAKE) --no-print-directory signoff-eco-round1; \
+	    round1=$$?; \
+	    test $$checks -eq 0 && test $$verdict -eq 0 && test $$round1 -eq 0
+
+signoff-eco-round1: eco-round1
+	$(MAKE) --no-print-directory -k layout-checks FINAL=$(ECO1_RESULTS) CHECKS_OUT=build/checks/eco_round1; \
+	    checks=$$?; \
+	    python3 scripts/check_eco_caps.py $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb; \
+	    caps=$$?; \
+	    signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
+	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO1_RESULTS)) --out build/signoff/whitchurch_fdc_eco_round1; \
+	    verdict=$$?; \
+	    test $$checks -eq 0 && test $$caps -eq 0 && test $$verdict -eq 0
 
 # The README's picture of the routed design, doc/images/routed.png, is a copy
 # of build/routed.png.
