@@ -429,7 +429,11 @@ incremental mode, the changed cells alone are legalized, and only the nets
 whose pins changed or moved are routed again. The second round starts from
 the wires extracted after the first and changes nothing where nothing is
 under the margin. The flow's final report and GDS steps write the revision
-into a folder of its own.
+into a folder of its own. Each round is signed off at the same limits,
+with its caps and its equivalence to the frozen netlist: the revision
+after both rounds by its own configuration, and the first round alone,
+built again into a folder of its own, by
+``signoff/whitchurch_fdc_eco_round1.toml``.
 
 The margin covers the change that rerouting brings to nets next to the
 edited ones: on run 17 a round with 0.05 ns of margin read +0.082 ns in

@@ -147,7 +147,78 @@ change of ``rsp_tdata[6]`` at the slow corner, 0.170 ns against 0.200 ns,
 in both revisions. Each mode's standalone SDC read cleanly in a plain
 ``sta`` session, and its port constraints matched the project's (36 each).
 
-5 Not run
+5 Each ECO round
+================
+
+``make signoff`` of run 20 signed off the ECO revision after both of its
+rounds. The first round alone was then built and signed off at commit
+893b977 by ``make signoff-eco-round1 SIGNOFF_ARGS=--record``, in a variant
+folder of its own beside run 20's results (31 minutes). It repeated run
+20's first round exactly (the same two cells, the same session slack) and
+passed:
+
+    SIGNOFF PASS whitchurch_fdc_eco_round1: 30 passed; not applicable:
+      rebuilt, levels, faults, record
+
+Each round's changes and sign-off figures are given in the table below.
+The base's figures at 7.25 ns are the first round's own session on the
+base's extracted wires, since sign-off does not time the base at 7.25 ns.
+Areas and counts are against the base, and the caps are 4% of instances
+and 2% of cell area for each round.
+
+==============================  =============  ===============  ===============
+Figure (7.25 ns)                Base           Round 1          Round 2 (final)
+==============================  =============  ===============  ===============
+Cells resized                   --             2 (buf_2 to      1 more (a21o_1
+                                               buf_4)           to a21o_2)
+Cells added / moved             --             0 / 0            0 / 0
+Cell area added (um2)           --             10.9             12.7
+Instances changed / area added  --             0.00% / 0.00%    0.00% / 0.00%
+equiv, frozen                   --             pass, pass       pass, pass
+Setup, func, slow (ns)          +0.123         +0.144           +0.150
+Setup, func, typ / fast (ns)    --             +2.234 / +2.663  +2.234 / +2.663
+Setup, shift, slow (ns)         --             +0.839           +0.839
+Hold, func, fast (ns)           +0.031         +0.031           +0.031
+Hold, func, slow (ns)           --             +0.096           +0.095
+Hold, shift, fast (ns)          --             +0.031           +0.031
+Power on the workload (mW)      --             146.4            146.4
+==============================  =============  ===============  ===============
+
+The first round sized up ``u_lane3/fanout30086`` (0.021 ns gained) and
+``u_lane3/u_rotator/place22242`` (0.006 ns), and left lane 1's delay flag
+under the margin. The second, on the wires extracted after the first,
+sized up ``u_lane3/u_rotator/_08947_`` (0.006 ns). Sign-off counted 43
+rerouted nets for the first round and 8 for the final revision, both
+against the base; the difference between the two counts was not traced.
+
+6 Bench
+=======
+
+Sign-off draws its mutants for each configuration, and the ECO
+revision's draw held a fourth survivor. The base's draw holds the same
+mutant and caught it in ``cfgreset``. The survivor was:
+
+    survivor 96 (control): rtl/fdc_read_byte.sv:27: u_lane3.u_ram_even.
+      g_read_byte[4].u_read_byte.capture inverted as the condition of
+      'read_data <= macro_data;'
+
+The mutant loads one byte of lane 3's even read register a cycle late. A
+read that waits one cycle for its bank's write slot reaches the tap select
+with no cycle to spare, so only such a read shows it, and only when the
+window uses that byte. In the bench that needs an update whose apply
+count meets the even bank's write slot while lane 3's new delay puts the
+window on the waiting word. The random timing of ``cfgreset`` met it at
+7.5 ns and not at 7.25 ns. Commit d6ff83b ends the ``traffic`` test with
+four updates whose apply counts are 2 and 6 modulo 8 and whose delays are
+8k + 4.5 samples on every lane, so that each bank's waiting refetch feeds
+the output. With the mutant made by hand in a scratch copy, ``traffic``
+fails at both clocks (for example ``y(942) is ff9033, the bench model
+expects f9f033`` at 7.25 ns), and it failed with each of seeds 2 to 31 at
+both clocks.
+The ECO draw's control mutants rose from 18 of 20 to 19 of 20 caught, and
+the other verdicts and the coverage did not change.
+
+7 Not run
 =========
 
 The kit's extra DRC rules were left out, as at every release of a block

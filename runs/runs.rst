@@ -54,6 +54,7 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 19     base      signed off  +0.373    0         +0.031    0         0      1.50        R08
 19     eco       signed off  +0.150    0         +0.031    0         0      1.50        R08
 20     base      signed off  +0.373    0         +0.031    0         0      1.50        R09
+20     eco1      signed off  +0.144    0         +0.031    0         0      1.50        R09
 20     eco       signed off  +0.150    0         +0.031    0         0      1.50        R09
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
@@ -87,4 +88,6 @@ figures of its base (SIGNOFF PASS) and of its ECO revision (SIGNOFF PASS,
 at 7.25 ns). Run 20 is the release build: one ``make signoff`` from a clean
 clone of commit 4d97b1b with an empty build folder, with sign-off's figures
 of both revisions (SIGNOFF PASS each). Its databases from synthesis on
-repeat those of runs 18 and 19 (record R09).
+repeat those of runs 18 and 19 (record R09). Its ``eco1`` row is the first
+ECO round alone, built again from run 20's base and signed off at commit
+893b977.

@@ -38,6 +38,12 @@ the ECO revision from the committed files and exited with status 0 after
   instances and of area against the caps of 4% and 2%), and `frozen` and
   `equiv` passed against the base.
 
+Each ECO round is signed off. The first round alone, built again from run
+20's base by `make signoff-eco-round1` at commit 893b977, gave `SIGNOFF
+PASS whitchurch_fdc_eco_round1` (30 checks, +0.144 ns of setup at 7.25 ns,
+two cells resized); the second is the revision above (record R09,
+section 5).
+
 Every own layout check passed on both revisions. With the release bars,
 `signoff run --release` on run 20's databases at the same commit gave
 `SIGNOFF PASS whitchurch_fdc` (29 checks) and `SIGNOFF PASS
@@ -98,7 +104,10 @@ below are known and stay listed.
 ## Release 1.0
 
 Release 1.0 is commit 4d97b1b, built and signed off by run 20 (record R09).
-Later commits change only documents and run records. The release consists
+Later commits add the first ECO round's own sign-off (a make target and
+its configuration) and a closing stage to the bench's `traffic` test, and
+change documents and run records. None changes the RTL, the constraints
+or the flow scripts that built the release. The release consists
 of the items in the table below. Layouts and views are not committed: `make
 signoff`, `make handoff` and `make handoff-eco` rebuild them from the
 release commit.
@@ -152,7 +161,11 @@ release commit.
   conditions proved on the neighbours: on the whole design for the apply
   count, with the config period at least two core periods, and on the lane
   and the apply compare for the scheduler (`formal/read_sched_inputs`).
-  Sign-off still counts them as survivors.
+  Sign-off still counts them as survivors. A fourth, in the ECO
+  revision's draw (`fdc_read_byte.sv:27`, the capture of one byte of lane
+  3's even read register inverted), survived run 20's sign-off of that
+  revision. The `traffic` test kills it since commit d6ff83b (record R09,
+  section 6).
 - The bench is at sign-off's limit of 12 runs, so the `livereset` run took
   the place of the second seed of `resets`.
 - The hand-off Liberty carries no on-chip variation and only the latest
@@ -188,8 +201,10 @@ the repair stage and two closing timing rounds to GDS (100 minutes of flow
 on 8 cores in run 20), then, side by side, the base's own layout checks and
 whole `signoff run` (about 17 minutes) and the ECO revision (two ECO rounds
 on the routed base, about 21 minutes, then its layout checks with `FINAL`
-naming its results, the caps check `make eco-caps` and its own `signoff
-run`). `SIGNOFF_ARGS=--record` passes `--record` to both sign-off runs. Its
+naming its results, the caps check `make eco-caps`, its own `signoff
+run`, and then `make signoff-eco-round1`, which builds and signs off the
+first ECO round alone, about 30 minutes more). `SIGNOFF_ARGS=--record`
+passes `--record` to every sign-off run. Its
 failures are the next work. `make handoff` writes the base's hand-off views
 (GDS, LEF, Liberty and SPEF for each corner, netlist, an SDC for each mode)
 to `build/handoff/base`, and `make handoff-eco` those of the ECO revision
