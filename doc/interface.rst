@@ -278,7 +278,13 @@ count that a READ of COUNT_LO returned, and which is sent within 1 us of that
 READ's response, is therefore on time.
 
 When the update is done, UPDATE_OUTCOME records applied or applied late and
-the count of outcomes rises by one. ARM_STATUS returns to idle.
+the count of outcomes rises by one. ARM_STATUS returns to idle once the
+core's done has crossed to the config side and the withdrawn request has
+crossed back. The outcome is recorded at most 4 core cycles after count N,
+and each crossing takes up to 4 config cycles plus 4 core cycles, so
+ARM_STATUS reads idle by 36 core cycles after count N at 133.3 MHz and
+50 MHz. A READ of ARM_STATUS, a shadow WRITE or an ARM in that interval may
+still find the update pending.
 
 5.2 Resets during an update
 ---------------------------

@@ -1555,7 +1555,10 @@ module whitchurch_fdc_tb;
     end
     add_event(item);
 
-    // Config side: pending until the core reports the update done
+    // Config side: pending until the core reports the update done. Done
+    // rises with the outcome, up to 4 edges past count N, and pending ends
+    // only once its fall after the withdrawn request has crossed back, a
+    // round trip through both synchronizers.
     if (!maybe) begin
       done_first = strobe_edge(epoch_release, item.points[0]) - 3;
       done_last  = strobe_edge(epoch_release, item.points[0]);
@@ -1567,7 +1570,7 @@ module whitchurch_fdc_tb;
       end
       arm_state.set(unit.last_edge, 1 << ARM_PENDING);
       arm_state.set(done_first, (1 << ARM_PENDING) | (1 << ARM_IDLE));
-      arm_state.set(done_last + view_latency, 1 << ARM_IDLE);
+      arm_state.set(done_last + 4 + 2 * view_latency, 1 << ARM_IDLE);
     end
   endfunction
 
