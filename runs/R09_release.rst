@@ -218,6 +218,26 @@ both clocks.
 The ECO draw's control mutants rose from 18 of 20 to 19 of 20 caught, and
 the other verdicts and the coverage did not change.
 
+A sweep of ``traffic`` over seeds 1 to 100 with the bench of run 20 found
+one failure, seed 19 at 7.5 ns (none at 7.25 ns). Sign-off runs
+``traffic`` with seed 1 only, so sign-off did not see it:
+
+    ARM_STATUS read 00000001 (pending) at core edge 5167, config edge
+      1938; the bench expected idle
+
+The ARM had apply count N = 5142. The core recorded the outcome at count
+N + 5 and raised done, the config side withdrew its request, and the core
+dropped done in reply. ARM_STATUS was read in the config cycle before
+pending fell, which the interface allows: an update is pending until it
+is done, and no document bounded the return to idle. The bench expected
+idle 16 core cycles after count N, which allows for one crossing, while
+the handshake takes two and the outcome itself may come 4 cycles after N.
+Across 40 seeds of six tests the design's pending fell 14 to 20 cycles
+after count N. Commit a5a5e44 moves the bench's bound to 4 cycles plus two
+crossings (36 core cycles), and the interface (section 5.1) now states it.
+Seeds 1 to 100 of ``traffic`` then pass at both clocks, and so do the
+twelve sign-off runs.
+
 7 Not run
 =========
 
