@@ -129,10 +129,11 @@ Both passed (15 and 16 minutes, 7 threads each):
       rebuilt, levels, faults
 
 Over the plain runs they add ``record``, which compared each revision's
-figures with ``runs/signoff.csv`` (17 items each), and they leave out the
-kit's extra DRC rules, as every release of a block over 10,000 cells
-does. The same three mutant survivors were noted as in run 19 (proved
-equal at their units' ports in ``formal/``).
+figures with ``runs/signoff.csv`` (17 items each). Like the plain runs,
+they leave out the kit's extra DRC rules, as a release of a block over
+10,000 cells does. The base's run noted the same three mutant survivors
+as run 19 (proved equal at their units' ports in ``formal/``), and the
+ECO revision's noted a fourth, survivor 96 (section 6).
 
 4 Hand-off views
 ================
