@@ -194,7 +194,8 @@ again at the ECO revision's 7.25 ns, the SBY proofs, the flow through placement,
 database, the floorplan and scan check, the scan flush on the placed
 netlist and the four-state check on the RTL, and draws the placed picture.
 From a clean clone with an empty HOME it passed in 18 minutes on 8 cores at
-commit 4d97b1b, beside the release build on 8 more.
+commit 4d97b1b, beside the release build on 8 more, and in 19 minutes at
+commit b5e86a4.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
 the repair stage and two closing timing rounds to GDS (100 minutes of flow
