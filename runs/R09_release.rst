@@ -192,6 +192,19 @@ sized up ``u_lane3/u_rotator/_08947_`` (0.006 ns). Sign-off counted 43
 rerouted nets for the first round and 8 for the final revision, both
 against the base; the difference between the two counts was not traced.
 
+``make signoff-eco``, which now runs the first round's sign-off after the
+revision's own, was then run whole at commit b5e86a4 on run 20's
+databases, with that commit's bench (section 6). Both passed, 39 minutes
+in all, exit status 0:
+
+    SIGNOFF PASS whitchurch_fdc_eco: 31 passed; not applicable: rebuilt,
+      levels, faults
+    SIGNOFF PASS whitchurch_fdc_eco_round1: 31 passed; not applicable:
+      rebuilt, levels, faults
+
+``lock`` passed there and ``record`` compared each run's figures with
+``runs/signoff.csv``.
+
 6 Bench
 =======
 
