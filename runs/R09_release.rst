@@ -255,8 +255,15 @@ twelve sign-off runs.
 7 Not run
 =========
 
-The kit's extra DRC rules were left out, as at every release of a block
-over 10,000 cells. The density rules were run once, on run 19's GDS,
-whose layout run 20 repeats, and fail because the block has no fill
+The kit's extra DRC rules were left out of sign-off, as at every release
+of a block over 10,000 cells. They were run afterwards on run 20's base
+GDS, by sign-off's drc check alone with ``decks.extra_rules = true`` in a
+configuration kept outside the repository, beside the other runs of this
+record. Five of their six parts found nothing (the latch-up rules LU.a,
+LU.d and LU.d1 in 13 to 14 minutes each, 90 metal and slot rules from
+M1.c on in 8, and 181 rules from NW.a on in 102). The sixth, the latch-up
+rules LU.c and LU.c1, had not finished after 129 minutes and was stopped,
+so the run gave no verdict. The density rules were run once, on run 19's
+GDS, whose layout run 20 repeats, and fail because the block has no fill
 (integration notes, section 1). No ECO was needed beyond the two rounds
 that ``make signoff`` runs.

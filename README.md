@@ -125,9 +125,13 @@ release commit.
 - The static IR drop assumes feed points at every crossing of a TopMetal2
   grid (east to west, 100.8 um per net) with the block's TopMetal1 straps,
   as the integration notes state; the chip's own drop adds to it.
-- The DRC's extra rules were run once, on run 13, where four of their six
-  parts found nothing and two had not finished after an hour; later runs
-  leave them out, as a release does for a block of this size.
+- The DRC's extra rules are left out of sign-off, as a release does for a
+  block of this size. Run on run 20's base GDS (`signoff run --only drc`
+  with `decks.extra_rules = true` in a configuration outside the
+  repository), five of their six parts found nothing, the longest after
+  102 minutes; the sixth, the latch-up rules LU.c and LU.c1, had not
+  finished after 129 minutes and was stopped. On run 13 four parts had
+  found nothing and two had not finished after an hour.
 - The block has no metal or active fill, so the kit's density rules fail on
   it. Run once on run 19's GDS (`signoff run --only drc` with
   `decks.density = true` in a configuration outside the repository), they
