@@ -468,9 +468,14 @@ without lowering the worst slack, taking hold under 30 ps or adding a slew
 or load miss. Where a gate with no larger size drives one distant buffer,
 the buffer is moved beside the gate under the same test. A resized cell's
 nets keep their extracted wires, and only the nets of a moved buffer are
-estimated. The edits are then made again under the global router's
-incremental mode, the changed cells alone are legalized, and only the nets
-whose pins changed or moved are routed again. The second round starts from
+estimated. A size is tried only where the larger cell fits in the free
+span of its row within less than a row's height of shift, so that
+legalization leaves it in its row and its wires near where they were
+extracted. The edits are then made again under the global router's
+incremental mode, the changed cells alone are legalized, the wires of the
+nets whose pins changed or moved are destroyed while that mode is open,
+and closing it routes those nets alone globally before the detailed
+router routes them. The second round starts from
 the wires extracted after the first and changes nothing where nothing is
 under the margin. The flow's final report and GDS steps write the revision
 into a folder of its own. Each round is signed off at the same limits,
@@ -481,7 +486,12 @@ built again into a folder of its own, by
 
 The margin covers the change that rerouting brings to nets next to the
 edited ones: on run 17 a round with 0.05 ns of margin read +0.082 ns in
-its session and -0.051 ns once its routes were extracted. The resizer's
+its session and -0.051 ns once its routes were extracted. On run 22's
+base the first round resized a ``buf_2`` to ``buf_4`` that legalization
+then moved three rows, the detailed router also rerouted an untouched
+400 um net on the same path of lane 2's rotator (+14 fF), and the round
+alone lost 0.169 ns there and missed setup by 0.019 ns. The row-fit rule
+above keeps a resized cell in its row (record R12). The resizer's
 own ``repair_timing`` is not used on the routed base. It times every net
 it touches on global routes (-0.209 ns where the extracted wires read
 -0.028 ns), and without the router's incremental mode open its first size

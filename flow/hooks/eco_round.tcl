@@ -272,11 +272,36 @@ puts "eco_round: $added added, $resized resized, $moved moved"
 # Reroute what changed
 # ------------------------------------------------------------------------------
 
-# The incremental mode is closed before the changed nets' wires are
-# destroyed; reroute_changed then routes every net globally, as the base's
-# rounds do, and the detailed router routes only the nets without wires.
+# The wires of every net whose pins changed or moved are destroyed while
+# the incremental mode is open, and closing it routes only those nets
+# globally; every other net keeps its global route. The detailed router
+# then routes the nets without wires. Rerouted long nets can break the
+# antenna rules again, so antenna repair and detailed routing repeat up to
+# three times. The base's rounds route every net globally again
+# (reroute_changed in reroute.tcl); on run 22's base that and this form
+# rerouted the same number of nets, and this one left lane 2's rate_flag
+# 0.019 ns better.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_state $net]} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+}
+puts "reroute: $touched nets to route again"
 global_route -end_incremental
-reroute_changed $block $nets_before $out/6_0_round_drc.rpt
+detailed_route -output_drc $out/6_0_round_drc.rpt -verbose 0
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $out/6_0_round_drc.rpt -verbose 0
+}
 
 filler_placement $fillers
 global_connect

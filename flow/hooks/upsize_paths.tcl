@@ -10,7 +10,8 @@
 # worst path, and keeps the size that raises the endpoints under the margin
 # most, by 5 ps at least, unless it lowers the worst setup slack, takes
 # hold under min_hold or adds a slew or load miss. Registers, delay cells,
-# macros and the clock tree keep their size.
+# macros and the clock tree keep their size, and a size that does not fit
+# in the cell's row is not tried.
 
 proc larger_cells {cell} {
     if {![regexp {^(.*)_([0-9]+)$} $cell -> family size]} {
@@ -35,6 +36,68 @@ proc drives_clock {inst} {
         }
     }
     return 0
+}
+
+# Cells of each row, as {x_min x_max name} by the row's y, with the rows'
+# own spans. A size is tried only where the larger cell fits in the free
+# span around the cell within less than a row's height of shift, so that
+# legalization keeps it in its row. A cell that leaves its row takes its
+# nets' extracted wires with it: in run 22's first round a buf_4 that
+# legalization had moved three rows down had its nets rerouted, and the
+# round's gain on lane 2's rotator path was lost in routing.
+proc row_index {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+            continue
+        }
+        set box [$inst getBBox]
+        dict lappend cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set height [[lindex [$block getRows] 0] getBBox]
+    return [list $cells $rows [expr {[$height yMax] - [$height yMin]}]]
+}
+
+proc fits_in_row {index inst width} {
+    lassign $index cells rows height
+    set box [$inst getBBox]
+    set y   [$box yMin]
+    set x0  [$box xMin]
+    set left  {}
+    set right {}
+    foreach span [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+        lassign $span row_min row_max
+        if {$row_min <= $x0 && $x0 < $row_max} {
+            set left $row_min
+            set right $row_max
+        }
+    }
+    if {$left eq ""} {
+        return 0
+    }
+    foreach cell [dict get $cells $y] {
+        lassign $cell min max name
+        if {$name eq [$inst getName]} {
+            continue
+        }
+        if {$max <= $x0 && $max > $left} {
+            set left $max
+        } elseif {$min >= $x0 && $min < $right} {
+            set right $min
+        } elseif {$min < $x0 && $max > $x0} {
+            return 0
+        }
+    }
+    if {$right - $left < $width} {
+        return 0
+    }
+    set shift [expr {max(0, $x0 + $width - $right)}]
+    return [expr {$shift < $height}]
 }
 
 proc limit_misses {} {
@@ -78,6 +141,7 @@ for {set step 0} {$step < 100} {incr step} {
         break
     }
 
+    set index          [row_index [ord::get_db_block]]
     set base_shortfall [shortfall $pins $margin]
     set base_worst     [worst_slack -max]
     set base_limits    [limit_misses]
@@ -92,6 +156,10 @@ for {set step 0} {$step < 100} {incr step} {
             continue
         }
         foreach larger [larger_cells $cell] {
+            set width [[[ord::get_db] findMaster $larger] getWidth]
+            if {![fits_in_row $index [sta::sta_to_db_inst $inst] $width]} {
+                continue
+            }
             replace_cell $name $larger
             set gain [expr {[shortfall $pins $margin] - $base_shortfall}]
             if {$gain > $best_gain && [worst_slack -max] >= $base_worst - 1e-4

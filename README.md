@@ -104,10 +104,12 @@ the hand-off views with their read-back check, and the project's own
 checks (scan flush, four-state, routed floorplan and keep-out, TopMetal2,
 ECO caps).
 
-Open: release 1.1's first ECO round alone misses setup by 0.019 ns
-(`signoff/pending`), and release 1.1's single clean `make signoff` at one
-commit has not run; release 1.0 has nothing open that sign-off or its
-release bars judge. The weaknesses below are known and stay listed.
+Open: release 1.1's single clean `make signoff` at one commit has not
+run. Run 22's first ECO round alone missed setup by 0.019 ns; the rounds
+now try a larger size only where it fits in the cell's row, and on run
+22's base the first round alone then read +0.139 ns in sign-off's slack
+check run alone (record R12), so `signoff/pending` is empty. Release 1.0
+has nothing open that sign-off or its release bars judge. The weaknesses below are known and stay listed.
 
 ## Release 1.0
 
@@ -153,8 +155,9 @@ that drives a clock net, and the ECO revision was built again on run
 22's base by `make signoff-eco` at that commit: `SIGNOFF PASS
 whitchurch_fdc_eco` (29 checks, the power goal among them, +0.201 ns at
 7.25 ns), and `signoff run --release` on it gave `SIGNOFF PASS
-whitchurch_fdc_eco` (30 checks). Its first round alone fails setup by
-0.019 ns and stands in `signoff/pending` (record R10, section 6). The
+whitchurch_fdc_eco` (30 checks). Its first round alone failed setup by
+0.019 ns (record R10, section 6), which the row-fit rule of the rounds
+mends (record R12). The
 release's single clean `make signoff` at one commit is therefore still to
 run, so release 1.1 is not recorded as released; release 1.0 stays
 named and buildable at 4d97b1b.
@@ -213,9 +216,13 @@ the next step for the tree (record R10, section 8).
   new tree's global route), but the finish stage and the ECO rounds delete
   them with the fill, and that layout never reached a DRC run (record
   R11, section 5).
-- The first ECO round alone fails sign-off's setup by 0.019 ns at the slow
-  corner on release 1.1's base (run 22, `signoff/pending`); the second
-  round mends it and the ECO revision passes.
+- On run 22's base the first ECO round alone failed sign-off's setup by
+  0.019 ns; with the row-fit rule it read +0.139 ns in a slack check run
+  alone, which is not a whole sign-off run (record R12).
+- Each ECO round's detailed routing still reroutes 60 to 80 untouched
+  clock nets with a non-default rule, switching their pin access (record
+  R11, section 3); the round's timing after routing is judged on the
+  extracted wires, not held.
 - The block has no metal or active fill, so the kit's density rules fail on
   it. Run once on run 19's GDS (`signoff run --only drc` with
   `decks.density = true` in a configuration outside the repository), they
