@@ -63,8 +63,8 @@ and commands offered in the first two edges are still taken.
 The chip's clock tree must balance the two blocks against the clock
 arrival inside each. The table below gives the latency from each clock
 port to the register clock pins and to the SRAM clock pins of the base
-of run 22 (built at commit 023d92e), on the hand-off wires and without
-derates, as ``make clock-latency`` wrote it at commit 1c298a4 into
+of run 24 (built at commit fcc2502), on the hand-off wires and without
+derates, as ``make clock-latency`` wrote it into
 ``build/handoff/base/clock_tree_*.txt``.
 The ECO revision keeps the base's clock tree (``make clock-latency-eco``).
 
@@ -72,9 +72,9 @@ The ECO revision keeps the base's clock tree (``make clock-latency-eco``).
 Corner     ``clk_core`` registers   ``clk_core`` SRAMs     ``clk_cfg`` registers
            earliest, mean, latest   earliest, latest       earliest, latest
 =========  =======================  =====================  =====================
-slow       2.202, 2.499, 2.952 ns   2.484, 2.913 ns        1.897, 2.275 ns
-typical    1.362, 1.546, 1.839 ns   1.534, 1.803 ns        1.163, 1.380 ns
-fast       0.888, 1.013, 1.215 ns   1.010, 1.187 ns        0.748, 0.879 ns
+slow       2.213, 2.502, 2.947 ns   2.483, 2.913 ns        1.906, 2.275 ns
+typical    1.370, 1.548, 1.836 ns   1.533, 1.803 ns        1.168, 1.380 ns
+fast       0.893, 1.014, 1.213 ns   1.009, 1.187 ns        0.750, 0.878 ns
 =========  =======================  =====================  =====================
 
 The port budgets of section 5 count from the mean arrival at the

@@ -274,7 +274,8 @@ The base of runs 19 and 20 (one database, built twice) closed with
 0.373 ns at 7.5 ns and reads +0.123 ns at 7.25 ns on the same database
 (run 18's closed with 0.297 ns and read +0.047 ns, run 17's with 0.189 ns
 and -0.061 ns). With the clock tree of section 9.5 the base of run 22
-closed with 0.317 ns and reads +0.067 ns at 7.25 ns.
+closed with 0.317 ns and reads +0.067 ns at 7.25 ns, and that of run 24
+(release 1.1) with 0.310 ns and +0.060 ns.
 
 9 Floorplan
 ===========
@@ -408,14 +409,14 @@ repaired at the slow and fast corners together, the SRAMs' data inputs
 included. The flow leaves ``scan_en`` free from this point so that the
 shift paths get hold repair as well.
 
-On the routed base of run 22 the tree draws 22.1 mW of the workload's
-113.5 mW (release 1.0: 49.7 of 141.6 mW). Its latency at the slow corner
-is 2.48 ns and its skew 0.75 ns, against 2.55 and 0.44 ns for release
-1.0. The smaller leaves, the longer segments and the missing dummy loads
-give most of the growth, the ``buf_8`` nodes about 0.1 ns (record R10).
-The skew costs 0.056 ns of the
-base's setup margin (0.317 ns at 7.5 ns), and the chip's tree must be
-balanced to the latencies that the integration notes give.
+On the routed base of run 24 (release 1.1) the tree draws 22.2 mW of the
+workload's 113.5 mW (release 1.0: 49.7 of 141.6 mW). Its latency at the
+slow corner is 2.48 ns and its skew 0.73 ns, against 2.55 and 0.44 ns for
+release 1.0. The builder's delay chains ahead of the small gated branches,
+its splits into halves of equal cluster counts and registers hung on
+bottom nodes give the spread (records R10 and R12). The skew costs
+0.063 ns of the base's setup margin (0.310 ns at 7.5 ns), and the chip's
+tree must be balanced to the latencies that the integration notes give.
 
 10 Test
 =======
@@ -503,14 +504,16 @@ extracted wires, and its ECO revision resized three cells and passed
 sign-off with +0.150 ns of setup at 7.25 ns and +0.031 ns of hold (run
 records R08 and R09). On the smaller clock tree of run 22 the base
 reads +0.067 ns, and two rounds resized nine cells and moved two buffers
-for +0.201 ns (record R10). The rounds never size or move a cell that
+for +0.201 ns (record R10). Release 1.1's base (run 24) reads +0.060 ns,
+and its rounds resized seven cells and moved five for +0.157 ns (record
+R12). The rounds never size or move a cell that
 drives a clock net, since the tree is frozen and its ``buf_4`` and
 ``buf_8`` cells lie on every path's clock side. The specification's caps
 are given in the table below with the use that the revisions of runs 20
-and 22 made of them.
+(release 1.0) and 24 (release 1.1) made of them.
 
 ==============================================  ========  ===========  ===========
-Cap                                             Limit     Run 20       Run 22
+Cap                                             Limit     Run 20       Run 24
 ==============================================  ========  ===========  ===========
 Instances added, removed, resized or moved      4%        0.00%        0.01%
 Standard-cell area added                        2%        0.00%        0.00%

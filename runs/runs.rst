@@ -58,6 +58,11 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 20     eco       signed off  +0.150    0         +0.031    0         0      1.50        R09
 21     base      closed      +0.373    0         +0.031    0         0      1.50        R10
 22     base      signed off  +0.317    0         +0.032    0         0      1.43        R10
+22     eco1      failed      -0.019    --        +0.032    0         0      1.43        R10
+22     eco       signed off  +0.201    0         +0.032    0         0      1.43        R10
+24     base      signed off  +0.310    0         +0.031    0         0      1.43        R12
+24     eco1      signed off  +0.144    0         +0.031    0         0      1.43        R12
+24     eco       signed off  +0.157    0         +0.031    0         0      1.43        R12
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -100,4 +105,9 @@ is the reference for the clock tree's power (record R10). Run 22 is one
 sized for power: its base passed sign-off at 113.48 mW (record R10). Its
 ECO revision stopped in the first round, which sized buffers of the
 frozen clock tree, and was built again on the same base at commit
-101bdc5.
+101bdc5; its ``eco1`` row, the first round alone, failed setup at 7.25 ns.
+Run 23, the same at commit f83ad71, was stopped in detailed routing and
+gave no figures. Run 24 is the release build of release 1.1: one ``make
+signoff`` from a clean clone of commit fcc2502, whose ECO rounds keep a
+resized cell in its row, with sign-off's figures of the base, the first
+round alone and the ECO revision at 7.25 ns (record R12).

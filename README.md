@@ -15,8 +15,8 @@ updates take effect at a programmed sample count.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture (drawn by `make picture-routed`) shows the routed design of run
-19, whose layout run 20 repeats: the eight SRAMs in four rows on the west side, each lane's memory logic
+The picture (drawn by `make picture-routed`) shows the routed base of run
+24 (release 1.1): the eight SRAMs in four rows on the west side, each lane's memory logic
 and read registers along its row's pins, the Farrow and rotator stages
 between the rows and the east column, the combiner and command port in the
 east column, and the empty keep-out for the process monitor at the
@@ -24,66 +24,58 @@ north-east corner.
 
 ## Status
 
-Release 1.0 is commit 4d97b1b and stays the signed-off release. Release
-1.1, the same design with a clock tree sized for power, is built but not
-yet released: its single clean `make signoff` at one commit has not run
-(see Release 1.1 below).
-
-Release 1.0's two revisions are **signed off** on run 20,
-one `make signoff SIGNOFF_ARGS=--record CORES=8` from a clean clone of that
-commit with an empty build folder and an empty HOME. It built the base and
-the ECO revision from the committed files and exited with status 0 after
-2 h 19 min (record R09).
+Release 1.1 is commit fcc2502: release 1.0's design with a clock tree
+sized for power. Both revisions are **signed off** on run 24, one `make
+signoff SIGNOFF_ARGS=--record CORES=8` from a clean clone of that commit
+with an empty build folder and an empty HOME (record R12).
 
 - The base at 133.3 MHz: `SIGNOFF PASS whitchurch_fdc` (28 checks passed,
-  none open).
+  none open), 113.5 mW on the workload against the goal of 120 mW.
 - The ECO revision at 137.9 MHz: `SIGNOFF PASS whitchurch_fdc_eco` (29
-  checks passed, none open). Two rounds of `flow/hooks/eco_round.tcl` at
-  7.25 ns on the routed base resized three cells and added none (0.00% of
-  instances and of area against the caps of 4% and 2%), and `frozen` and
-  `equiv` passed against the base.
-
-Each ECO round is signed off. The first round alone, built again from run
-20's base by `make signoff-eco-round1` at commit 893b977, gave `SIGNOFF
-PASS whitchurch_fdc_eco_round1` (30 checks, +0.144 ns of setup at 7.25 ns,
-two cells resized); the second is the revision above (record R09,
-section 5).
+  checks passed, none open), 117.4 mW against the goal of 124 mW. Two
+  rounds of `flow/hooks/eco_round.tcl` at 7.25 ns on the routed base
+  resized seven cells and moved five, and added none (0.01% of instances
+  and 0.00% of area against the caps of 4% and 2%); `frozen` and `equiv`
+  passed against the base.
+- The first ECO round alone: built again on run 24's base by `make signoff-eco-round1`, `SIGNOFF PASS
+  whitchurch_fdc_eco_round1` (29 checks, +0.144 ns of setup at 7.25 ns,
+  six cells resized and four moved); the second is the revision above.
+  The make command exited with status 0 after 4 h 19 min.
 
 Every own layout check passed on both revisions. With the release bars,
-`signoff run --release` on run 20's databases at the same commit gave
-`SIGNOFF PASS whitchurch_fdc` (29 checks) and `SIGNOFF PASS
-whitchurch_fdc_eco` (30 checks, `record` compared with `runs/signoff.csv`).
-`make handoff` and `make handoff-eco` wrote both revisions' views, and
-`make handoff-check` and `make handoff-check-eco` read them back within
-tolerance at every corner.
+`signoff run --release` on run 24's databases gave `SIGNOFF PASS
+whitchurch_fdc` (29 checks) and `SIGNOFF PASS whitchurch_fdc_eco` (30
+checks, `record` compared with `runs/signoff.csv` in both). `make
+handoff` and `make handoff-eco` wrote both revisions' views, and `make
+handoff-check` and `make handoff-check-eco` read them back within
+tolerance at every corner (nearest `rsp_tdata[6]`, 0.155 against
+0.200 ns). `make clock-latency` and `make clock-latency-eco` wrote the
+latency table of the integration notes (section 2); the two revisions
+agree within 1 ps.
 
-The placed, routed and final databases of run 20 repeat those of run 19
-byte for byte, so the flow repeats itself exactly at a pinned thread
-count. Run 19 was run 18's placement rebuilt from the clock tree at commit
-92ace85, after run 18, the first clean build, had failed `crossings`,
-`electrical` and `clocks` (record R08).
+Release 1.0 stays named and buildable at commit 4d97b1b (below).
 
 Targets against measured results follow. Both columns are sign-off's
-figures from run 20 at commit 4d97b1b (records R08 and R09 give the
-detail, and `runs/signoff.csv` holds both revisions' figures).
+figures from run 24 at commit fcc2502 (record R12 gives the detail, and
+`runs/signoff.csv` holds the figures of all three designs).
 
-| Target | Limit | Base, 133.3 MHz (run 20) | ECO revision, 137.9 MHz (run 20) | State |
+| Target | Limit | Base, 133.3 MHz (run 24) | ECO revision, 137.9 MHz (run 24) | State |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | met |
 | Throughput | >= 133.3 / 137.9 MS/s | 133.33 MS/s | 137.93 MS/s | met |
 | Output latency | 7 cycles, read-to-output <= 18 | 7 cycles (bench) | 7 cycles | met |
 | Bench, coverage, mutants | pass, >= 90% lines and branches | pass; lines 99.4%, branches 99.0%; mutants 93% and 95% | pass | met |
 | Placed setup slack, slow, 7.5 ns | about -0.375 ns or better | -0.111 ns (runs 18 and 20) | -- | met |
-| Setup, both modes, every corner | >= 0 | +0.373 ns (func, slow); the base reads +0.123 ns at 7.25 ns | +0.150 ns (func, slow, 7.25 ns) | met |
+| Setup, both modes, every corner | >= 0 | +0.310 ns (func, slow) | +0.157 ns (func, slow, 7.25 ns) | met |
 | Hold, both modes, every corner | >= 0 | +0.031 ns (func, fast) | +0.031 ns | met |
 | Slew, load, fanout, port buffers | Liberty and SDC limits | 0 pins over | 0 pins over | met |
-| Clocks | clock-pin slew, port-register skew | clock-pin slew 64 ps (typical), port skew 0.18 ns, skew 0.44 ns | the same | met |
+| Clocks | clock-pin slew, port-register skew | clock-pin slew 86 ps (typical), port skew 0.20 ns, skew 0.73 ns | the same | met |
 | Crossings | every crossing listed | pass | pass | met |
-| Workload power (release 1.1 goal) | <= 120 / 124 mW | 141.6 mW; release 1.1's base 113.5 mW (run 22) | 146.4 mW; release 1.1's ECO revision 117.4 mW (run 22) | met by release 1.1 |
-| Static IR drop | <= 3% per rail | 0.08% (0.97 mV), 141.6 mW on the workload | 0.08%, 146.4 mW | met |
+| Workload power (goal) | <= 120 / 124 mW | 113.5 mW | 117.4 mW | met |
+| Static IR drop | <= 3% per rail | 0.07% (0.85 mV) | 0.07% | met |
 | DRC (main rules), LVS, antennas, routing | clean | clean | clean | met |
 | Equivalence, structure, gate-level bench | pass | pass | pass; frozen passes | met |
-| ECO caps | <= 4% of instances, <= 2% of area | -- | 0.00%, 0.00% (3 resized) | met |
+| ECO caps | <= 4% of instances, <= 2% of area | -- | 0.01%, 0.00% (7 resized, 5 moved) | met |
 | Starting utilization | 52 +- 1% | 51.95% (floorplan check, CI at 4d97b1b) | same outline | met |
 | Outline | 3:2, long edges north and south; die 4.20e6 to 4.29e6 um2 | 2,525.76 x 1,685.88 um, 4.258e6 um2 | the same | met |
 | Keep-out | no cells, no Metal1 to Metal3 | 0 cells, 0 shapes (database and GDS) | the same | met |
@@ -98,42 +90,23 @@ cases, the twelve-run testbench with the port-edge check and the
 `livereset` run, the SBY proofs of the accumulator adders, the modular
 apply compare and the three surviving mutants, constraints for `func` and
 `shift`, the floorplan, macro, pin, keep-out, region, grid and scan hooks,
-the clock tree with the SRAM clocks on the register tree, routing, the
-repair stage and closing timing rounds on extracted wires, the ECO round,
-the hand-off views with their read-back check, and the project's own
-checks (scan flush, four-state, routed floorplan and keep-out, TopMetal2,
-ECO caps).
+the clock tree sized for power with the SRAM clocks on the register tree,
+routing, the repair stage and closing timing rounds on extracted wires,
+the ECO rounds, the hand-off views with their read-back check, the clock
+latency table, and the project's own checks (scan flush, four-state,
+routed floorplan and keep-out, TopMetal2, ECO caps).
 
-Open: release 1.1's single clean `make signoff` at one commit has not
-run. Run 22's first ECO round alone missed setup by 0.019 ns; the rounds
-now try a larger size only where it fits in the cell's row, and on run
-22's base the first round alone then read +0.139 ns in sign-off's slack
-check run alone (record R12), so `signoff/pending` is empty. Release 1.0
-has nothing open that sign-off or its release bars judge. The weaknesses below are known and stay listed.
-
-## Release 1.0
-
-Release 1.0 is commit 4d97b1b, built and signed off by run 20 (record R09).
-Later commits add the first ECO round's own sign-off (a make target and
-its configuration) and a closing stage to the bench's `traffic` test, and
-change documents and run records. None changes the RTL, the constraints
-or the flow scripts that built the release. The release consists
-of the items in the table below. Layouts and views are not committed: `make
-signoff`, `make handoff` and `make handoff-eco` rebuild them from the
-release commit.
-
-| Item | Made by | Result |
-|---|---|---|
-| Base GDS, 133.3 MHz | `make signoff` (`build/flow/results/ihp-sg13g2/whitchurch_fdc/base/6_final.gds`) | SIGNOFF PASS (28), `--release` PASS (29) |
-| ECO revision GDS, 137.9 MHz | `make signoff` (`.../whitchurch_fdc/eco/6_final.gds`) | SIGNOFF PASS (29), `--release` PASS (30), caps 0.00% / 0.00% |
-| Hand-off views of each revision: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC for `func` and `shift` | `make handoff`, `make handoff-eco` (`build/handoff/base`, `build/handoff/eco`) | read back by `make handoff-check` and `make handoff-check-eco`, every corner |
-| Sign-off figures of both revisions | `runs/signoff.csv` | written by run 20's `--record` |
-| Documents | `doc/` (specification, interface, integration notes, design review), `runs/` | -- |
+Open: nothing that sign-off or its release bars judge, on either release
+(`signoff/pending` is empty). Not closed: the kit's extra DRC rules NW.a
+and LU.c on run 24's base GDS and every part on an ECO revision's GDS,
+the tree's skew (0.73 ns against release 1.0's 0.44 ns), decoupling
+capacitance, and fill timing of run 24's ECO revision. The weaknesses
+below are known and stay listed.
 
 ## Release 1.1
 
 Release 1.1 is release 1.0 with its clock tree sized for power. The logic,
-outline, pins and macro placement are release 1.0's; the base is rebuilt
+outline, pins and macro placement are release 1.0's. The base is rebuilt
 from the same synthesized netlist (84,294 cells) and the ECO revision is
 made again by its rounds on the new base. The tree builder had been given
 no buffer list and put `sg13g2_buf_16` on every node: 2,228 of them and
@@ -141,61 +114,83 @@ no buffer list and put `sg13g2_buf_16` on every node: 2,228 of them and
 of `sg13g2_buf_4` leaves and `sg13g2_buf_8` nodes with a buffer every
 200 um and no dummy loads (specification, section 9.5; record R10). Each
 revision's configuration carries a power goal: at most 120 mW for the
-base and 124 mW for the ECO revision.
-
-Run 22 was one `make signoff SIGNOFF_ARGS=--record CORES=8` from a clean
-clone of commit 023d92e with an empty build folder and an empty HOME. Its
-base passed sign-off (`SIGNOFF PASS whitchurch_fdc`, 28 checks, the power
-goal among them), and `signoff run --release` on it gave `SIGNOFF PASS
-whitchurch_fdc` (29 checks, `record` compared with `runs/signoff.csv`).
-Its ECO revision stopped in the first round, which sized two buffers of
-the frozen clock tree (now small enough to be sized) and then failed on a
-tree buffer's name. Commit 101bdc5 keeps the ECO rounds off every cell
-that drives a clock net, and the ECO revision was built again on run
-22's base by `make signoff-eco` at that commit: `SIGNOFF PASS
-whitchurch_fdc_eco` (29 checks, the power goal among them, +0.201 ns at
-7.25 ns), and `signoff run --release` on it gave `SIGNOFF PASS
-whitchurch_fdc_eco` (30 checks). Its first round alone failed setup by
-0.019 ns (record R10, section 6), which the row-fit rule of the rounds
-mends (record R12). The
-release's single clean `make signoff` at one commit is therefore still to
-run, so release 1.1 is not recorded as released; release 1.0 stays
-named and buildable at 4d97b1b.
+base and 124 mW for the ECO revision. The ECO rounds now size a cell only
+where the larger cell fits in its row, after run 22's first round had
+lost 0.169 ns to a cell that legalization moved three rows (record R12).
 
 The table below sets release 1.0 against release 1.1. Release 1.0's
 figures are sign-off's from run 20 at commit 4d97b1b (run 21 at e2d02e2
-repeated its power exactly); release 1.1's are sign-off's from run 22,
-the base at commit 023d92e and the ECO revision at commit 101bdc5.
+repeated its power exactly), and release 1.1's are sign-off's from run 24
+at commit fcc2502.
 
 | Figure | Base 1.0 | Base 1.1 | ECO 1.0 | ECO 1.1 |
 |---|---|---|---|---|
 | Workload power (goal 120 / 124 mW) | 141.6 mW | 113.5 mW | 146.4 mW | 117.4 mW |
-| Clock tree power | 49.7 mW | 22.1 mW | -- | 22.8 mW |
-| Setup, func, slow | +0.373 ns (7.5 ns) | +0.317 ns | +0.150 ns (7.25 ns) | +0.201 ns |
-| Hold, func, fast | +0.031 ns | +0.032 ns | +0.031 ns | +0.032 ns |
+| Clock tree power | 49.7 mW | 22.2 mW | -- | 22.9 mW |
+| Setup, func, slow | +0.373 ns (7.5 ns) | +0.310 ns | +0.150 ns (7.25 ns) | +0.157 ns |
+| Hold, func, fast | +0.031 ns | +0.031 ns | +0.031 ns | +0.031 ns |
 | Clock latency, slow | 2.55 ns | 2.48 ns | 2.55 ns | 2.48 ns |
-| Clock skew, slow | 0.44 ns | 0.75 ns | 0.44 ns | 0.75 ns |
+| Clock skew, slow | 0.44 ns | 0.73 ns | 0.44 ns | 0.73 ns |
 | Clock-pin slew, typical | 64 ps | 86 ps | 64 ps | 86 ps |
 | Cell area | 1.496 mm2 | 1.429 mm2 | 1.496 mm2 | 1.429 mm2 |
-| Placed instances | -- | 96,468 | -- | 96,468 |
-| ECO changes (caps 4% / 2%) | -- | -- | 3 resized, 0.00% / 0.00% | 9 resized, 2 moved, 0.01% / 0.00% |
+| Placed instances | -- | 96,469 | -- | 96,469 |
+| ECO changes (caps 4% / 2%) | -- | -- | 3 resized, 0.00% / 0.00% | 7 resized, 5 moved, 0.01% / 0.00% |
 
-`make handoff`, `make handoff-eco` and both read-back checks passed at
-every corner on run 22's databases (nearest figure `rsp_tdata[6]`, 0.155
-against 0.200 ns), and `make clock-latency` and `make clock-latency-eco`
-wrote the latency table of the integration notes (section 2). The
-findings of the release 1.0 review each have their run in record R11:
-the extra DRC rules (LU.c still unchecked), the latency table, the cause
-of the ECO rounds' rerouted-net counts (untouched clock nets whose pin
-access the router switches back and forth), the fill limit of 8% of the
-net capacitance, a decap trial that did not go into the release, and
-the labelled bad-input run of `make eco-caps`.
+The release consists of the items in the table below. Layouts and views
+are not committed: `make signoff`, `make handoff` and `make handoff-eco`
+rebuild them from the release commit.
 
-The skew grew with the smaller cells: a trial tree with `buf_16` nodes
-and `buf_4` leaves still spread 0.66 ns once routed, so the `buf_8` nodes
-account for about 0.1 ns of the 0.31 ns. It cost 0.056 ns of the base's
-setup margin for 28.1 mW (20%) of power; balancing the branches again is
-the next step for the tree (record R10, section 8).
+| Item | Made by | Result |
+|---|---|---|
+| Base GDS, 133.3 MHz | `make signoff` (`build/flow/results/ihp-sg13g2/whitchurch_fdc/base/6_final.gds`) | SIGNOFF PASS (28), `--release` PASS (29) |
+| ECO revision GDS, 137.9 MHz | `make signoff` (`.../whitchurch_fdc/eco/6_final.gds`) | SIGNOFF PASS (29), `--release` PASS (30), caps 0.01% / 0.00% |
+| Hand-off views of each revision: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC for `func` and `shift` | `make handoff`, `make handoff-eco` (`build/handoff/base`, `build/handoff/eco`) | read back by `make handoff-check` and `make handoff-check-eco`, every corner |
+| Clock latency of each revision at each corner | `make clock-latency`, `make clock-latency-eco` | integration notes, section 2 |
+| Sign-off figures of the three designs | `runs/signoff.csv` | written by run 24's `--record` |
+| Documents | `doc/` (specification, interface, integration notes, design review), `runs/` | -- |
+
+The findings of the release 1.0 review each have their run in records R11
+and R12. The kit's extra DRC rules passed in every part on run 22's base
+GDS, LU.c included (224 min); on run 24's base GDS the four short parts
+passed and NW.a and LU.c were stopped, and the ECO revision's GDS was not
+run. The latency table is in the integration notes. The ECO rounds'
+rerouted-net counts come from untouched clock nets whose pin access the
+router switches back and forth. The platform's metal fill costs the base
+0.086 ns and the chip's fill is limited to 8% of the net capacitance. A
+decap trial did not go into the release, and `make eco-caps` labels its
+bad-input run.
+
+The skew grew with the smaller cells, from 0.44 to 0.73 ns. It cost the
+base 0.063 ns of setup margin for 28.1 mW (20%) of power. A study of the
+tree at the tree stage and global route found its cause in the tree
+builder's delay chains, its equal-count splits and registers on bottom
+nodes; a rebalancing step cut the estimated spread from 0.77 to 0.53 ns
+for 0.3 mW, but it was not routed in detail and is not in the release
+(record R12, section 5).
+
+## Release 1.0
+
+Release 1.0 is commit 4d97b1b, built and signed off by run 20 (record R09),
+one `make signoff SIGNOFF_ARGS=--record CORES=8` from a clean clone of that
+commit with an empty build folder and an empty HOME, which exited with
+status 0 after 2 h 19 min. Its base passed with 28 checks and its ECO
+revision with 29 (two rounds resized three cells, 0.00% of instances and
+of area), and the first round alone, built again at commit 893b977,
+passed with 30 checks (+0.144 ns at 7.25 ns). `signoff run --release` on
+run 20's databases passed on both revisions (29 and 30 checks), and the
+hand-off views of both were read back within tolerance at every corner.
+Run 20's placed, routed and final databases repeated those of run 19 byte
+for byte.
+
+Later commits change the clock tree (release 1.1). The release 1.0
+items are those of the table below, rebuilt from the release commit.
+
+| Item | Made by | Result |
+|---|---|---|
+| Base GDS, 133.3 MHz | `make signoff` (`build/flow/results/ihp-sg13g2/whitchurch_fdc/base/6_final.gds`) | SIGNOFF PASS (28), `--release` PASS (29) |
+| ECO revision GDS, 137.9 MHz | `make signoff` (`.../whitchurch_fdc/eco/6_final.gds`) | SIGNOFF PASS (29), `--release` PASS (30), caps 0.00% / 0.00% |
+| Hand-off views of each revision: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC for `func` and `shift` | `make handoff`, `make handoff-eco` (`build/handoff/base`, `build/handoff/eco`) | read back by `make handoff-check` and `make handoff-check-eco`, every corner |
+| Sign-off figures of both revisions | `runs/signoff.csv` at 4d97b1b | written by run 20's `--record` |
 
 ## Known weaknesses
 
@@ -203,22 +198,18 @@ the next step for the tree (record R10, section 8).
   grid (east to west, 100.8 um per net) with the block's TopMetal1 straps,
   as the integration notes state; the chip's own drop adds to it.
 - The DRC's extra rules are left out of sign-off, as a release does for a
-  block of this size. Run on release 1.0's base GDS (`signoff run --only
-  drc` with `decks.extra_rules = true` in a configuration outside the
-  repository), five of their six parts found nothing (run 20, NW.a after
-  102 minutes; run 21, LU.a, LU.d, LU.d1 and the metal rules again in 18
-  to 23 minutes). The latch-up rules LU.c and LU.c1 had not finished after
-  129 minutes (run 20) and 95 minutes (run 21, stopped to free memory for
-  sign-off), so they stay unchecked. Release 1.1's GDS and the ECO
-  revisions' GDS were not run with the extra rules (record R11, section 1).
+  block of this size. Run by `signoff run --only drc` with
+  `decks.extra_rules = true` in a configuration outside the repository,
+  all six parts passed on run 22's base GDS, the latch-up rules LU.c and
+  LU.c1 after 224 minutes. On run 24's base GDS, the release's, LU.a,
+  LU.d, LU.d1 and the metal rules passed, and NW.a and LU.c were stopped
+  to free memory, so they are unchecked there. No ECO revision's GDS has
+  been run with the extra rules (records R11 and R12).
 - The block has no decoupling capacitance. Decap cells placed before
   detailed routing routed clean (50,579 cells, 1.65 nF, in a trial on the
   new tree's global route), but the finish stage and the ECO rounds delete
   them with the fill, and that layout never reached a DRC run (record
   R11, section 5).
-- On run 22's base the first ECO round alone failed sign-off's setup by
-  0.019 ns; with the row-fit rule it read +0.139 ns in a slack check run
-  alone, which is not a whole sign-off run (record R12).
 - Each ECO round's detailed routing still reroutes 60 to 80 untouched
   clock nets with a non-default rule, switching their pin access (record
   R11, section 3); the round's timing after routing is judged on the
@@ -231,10 +222,16 @@ the next step for the tree (record R10, section 8).
   the 800 um windows under 25% on the same layers. The chip's fill step must
   fill the block's area (integration notes, section 1), and the timing
   views carry no fill capacitance. Fill taken as grounded used up setup at
-  13.9% more net capacitance in release 1.0's base and 8.4% in release
-  1.1's ECO revision; the platform's fill added 4% (record R11, section 4),
-  and the integration notes cap the chip's fill at 8%.
-- Placement repeats exactly for the same RTL, scripts and thread count
+  13.9% more net capacitance in release 1.0's base, 10.5% in release
+  1.1's base (run 22) and 8.4% in run 22's ECO revision; the platform's
+  fill added 4% (records R11 and R12), and the integration notes cap the
+  chip's fill at 8%. Run 24's ECO revision was not timed with fill.
+- The flow does not repeat its databases bit for bit between clean
+  clones. Run 24 had run 22's stage inputs, yet its database differs from
+  global placement on, although the placer's log is the same line for line
+  apart from the clone's path; sign-off's figures agree within 7 ps and
+  0.13 mW (record R12). Runs 19 and 20 had repeated each other exactly.
+- Placement's slack repeats for the same RTL, scripts and thread count
   (run 18 and trial 18 both read -0.111 ns placed). The placed slack of runs
   13 (-0.140 ns) and 15 (-0.581 ns) differed because their scripts did; which
   of the two script changes cost the 0.44 ns was not isolated.
@@ -242,9 +239,12 @@ the next step for the tree (record R10, section 8).
   Steiner estimates; the closing round exists because one pass left a few
   picoseconds of miss on rerouted nets. The ECO rounds keep 0.15 ns of
   margin for the same reason.
-- Release 1.1's tree has 0.75 ns of skew at the slow corner (run 22),
-  against release 1.0's 0.44 ns, and costs 0.056 ns of the base's setup
-  margin; its branches are not yet balanced again (record R10).
+- Release 1.1's tree has 0.73 ns of skew at the slow corner (run 24),
+  against release 1.0's 0.44 ns, and costs 0.063 ns of the base's setup
+  margin. The tree builder's delay chains ahead of the small gated
+  branches, its equal-count splits and registers on bottom nodes cause
+  it; a rebalancing step was tried only up to global route (record R12,
+  section 5).
 - Release 1.0's clock skew across the register tree is 0.44 ns (run 19), most of it
   inside the ungated branch along the macro rows and inside each lane's
   path branch, and lane 1's accumulator branch arrives about 0.25 ns after
@@ -271,7 +271,7 @@ the next step for the tree (record R10, section 8).
   the place of the second seed of `resets`.
 - The hand-off Liberty carries no on-chip variation and only the latest
   clock-to-output; `cmd_tready` can change 0.46 ns earlier at the slow
-  corner than its view says (run 20, both revisions; 0.48 ns on run 22's
+  corner than its view says (run 20, both revisions; 0.48 ns on run 24's
   base; integration notes section 5.2).
 - The SDC does not limit clock-path slew, so no own clock-slew measurement
   is made; sign-off's clock check reads the slew at the typical corner.
@@ -297,7 +297,8 @@ netlist and the four-state check on the RTL, and draws the placed picture.
 From a clean clone with an empty HOME it passed in 18 minutes on 8 cores at
 commit 4d97b1b, beside the release build on 8 more, in 19 minutes at
 commit b5e86a4, and in 25 minutes at commit e65a436 beside two sign-off
-runs.
+runs. Later commits change only the ECO round scripts, which CI does not
+run, and documents.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
 the repair stage and two closing timing rounds to GDS (100 minutes of flow
