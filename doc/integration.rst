@@ -26,12 +26,12 @@ The block contains no metal or active fill. On run 19's GDS the kit's
 density rules read the global densities in the table below, so the chip's
 fill step must fill the block's area outside the keep-out. The block's
 timing views include no fill capacitance. With fill taken as grounded, the
-platform's fill added 4% to the block's net capacitance (40 fF at most on
-one net) and cost 0.09 ns of setup at the slow corner in the base and
-0.08 ns in the faster revision, while hold did not get worse. Setup is used
-up when fill adds 13.9% to the net capacitance in the base at 7.5 ns and
-8.4% in the faster revision at 7.25 ns, so the chip's fill must add no
-more than 8% to the block's net capacitance. That fill did not reach the
+platform's fill added 4.1% to the net capacitance of release 1.1 (run 24)
+and cost 0.055 ns of setup at the slow corner in the faster revision
+(0.086 ns in run 22's base), while hold did not get worse. Setup is used
+up when fill adds about 7.5% to the net capacitance in the faster revision
+at 7.25 ns and 10.5% in the base at 7.5 ns, so the chip's fill must add no
+more than 7% to the block's net capacitance. That fill did not reach the
 minimum density on Metal1 to Metal5, so the chip's fill will add more, and
 its capacitance must be checked against this limit.
 

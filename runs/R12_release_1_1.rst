@@ -223,9 +223,27 @@ With every wire's capacitance raised instead, setup reads +0.238, +0.146,
 +0.017 and -0.143 ns at +3, +6, +10 and +15%, so the base's margin is
 used up at about +10.5%, against +13.9% for release 1.0's base and +8.4%
 for the ECO revision of run 22. The integration notes' limit of 8% on the
-chip's fill stands. The density check of the filled copy was not run to
-its end, and the ECO revision of the release run (section 2) was not
-filled.
+chip's fill was set before the release run.
+
+Run 24's ECO revision was filled and timed the same way after the
+release run, without the kit filler's variant. The table below gives it.
+
+=================================  ==========  ==========
+ECO revision of run 24, 7.25 ns    No fill     Platform
+                                               fill
+=================================  ==========  ==========
+Setup, func, slow (ns)             +0.157      +0.102
+Hold, func, fast (ns)              +0.031      +0.032
+Net capacitance (nominal, pF)      768.1       799.4
+Switching power, typical           --          +2.2%
+=================================  ==========  ==========
+
+With every wire's capacitance raised instead, setup reads +0.099,
++0.036, -0.062 and -0.185 ns at +3, +6, +10 and +15%, so the revision's
+margin is used up at about +7.5%, under the 8% that the integration notes
+had allowed. The notes now limit the chip's fill to 7% of the block's net
+capacitance. The density checks of the filled copies were not run to
+their end.
 
 5 Clock skew of the release 1.1 tree
 ====================================

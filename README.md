@@ -100,7 +100,7 @@ Open: nothing that sign-off or its release bars judge, on either release
 (`signoff/pending` is empty). Not closed: the kit's extra DRC rules NW.a
 and LU.c on run 24's base GDS and every part on an ECO revision's GDS,
 the tree's skew (0.73 ns against release 1.0's 0.44 ns), decoupling
-capacitance, and fill timing of run 24's ECO revision. The weaknesses
+capacitance, and the fill's density checks. The weaknesses
 below are known and stay listed.
 
 ## Release 1.1
@@ -156,7 +156,9 @@ passed and NW.a and LU.c were stopped, and the ECO revision's GDS was not
 run. The latency table is in the integration notes. The ECO rounds'
 rerouted-net counts come from untouched clock nets whose pin access the
 router switches back and forth. The platform's metal fill costs the base
-0.086 ns and the chip's fill is limited to 8% of the net capacitance. A
+0.086 ns and the ECO revision 0.055 ns; the ECO revision's setup is used
+up at about 7.5% more net capacitance, so the chip's fill is limited to
+7%. A
 decap trial did not go into the release, and `make eco-caps` labels its
 bad-input run.
 
@@ -223,9 +225,9 @@ items are those of the table below, rebuilt from the release commit.
   fill the block's area (integration notes, section 1), and the timing
   views carry no fill capacitance. Fill taken as grounded used up setup at
   13.9% more net capacitance in release 1.0's base, 10.5% in release
-  1.1's base (run 22) and 8.4% in run 22's ECO revision; the platform's
-  fill added 4% (records R11 and R12), and the integration notes cap the
-  chip's fill at 8%. Run 24's ECO revision was not timed with fill.
+  1.1's base (run 22) and about 7.5% in release 1.1's ECO revision (run
+  24); the platform's fill added 4% (records R11 and R12), and the
+  integration notes cap the chip's fill at 7%.
 - The flow does not repeat its databases bit for bit between clean
   clones. Run 24 had run 22's stage inputs, yet its database differs from
   global placement on, although the placer's log is the same line for line
