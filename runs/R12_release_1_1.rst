@@ -196,8 +196,11 @@ metal part finished with no error in 17, 19, 20 and 11 minutes. The
 kernel stopped NW.a's part when the machine ran out of memory at 15:40,
 with two sign-off runs and an ECO round running, and LU.c's part was
 stopped at about 16:05 to free memory for the release's sign-off runs. Neither
-is checked on that GDS. The ECO revision's GDS was not run, since LU.c's
-part alone takes longer than the session had left.
+is checked on that GDS. On run 24's ECO revision's GDS the parts were
+started at 17:29, after the release run; LU.a and LU.d finished with no
+error in 19 minutes each, and the run was stopped at 17:54, so NW.a,
+LU.c, LU.d1 and the metal part are unchecked on the ECO GDS. LU.c's part
+alone takes longer than the session had left.
 
 4 Metal fill on release 1.1's base (F4)
 =======================================

@@ -98,7 +98,7 @@ routed floorplan and keep-out, TopMetal2, ECO caps).
 
 Open: nothing that sign-off or its release bars judge, on either release
 (`signoff/pending` is empty). Not closed: the kit's extra DRC rules NW.a
-and LU.c on run 24's base GDS and every part on an ECO revision's GDS,
+and LU.c on run 24's base GDS and all but LU.a and LU.d on its ECO GDS,
 the tree's skew (0.73 ns against release 1.0's 0.44 ns), decoupling
 capacitance, and the fill's density checks. The weaknesses
 below are known and stay listed.
@@ -152,8 +152,8 @@ rebuild them from the release commit.
 The findings of the release 1.0 review each have their run in records R11
 and R12. The kit's extra DRC rules passed in every part on run 22's base
 GDS, LU.c included (224 min); on run 24's base GDS the four short parts
-passed and NW.a and LU.c were stopped, and the ECO revision's GDS was not
-run. The latency table is in the integration notes. The ECO rounds'
+passed and NW.a and LU.c were stopped, and on the ECO revision's GDS only
+LU.a and LU.d were run, and passed. The latency table is in the integration notes. The ECO rounds'
 rerouted-net counts come from untouched clock nets whose pin access the
 router switches back and forth. The platform's metal fill costs the base
 0.086 ns and the ECO revision 0.055 ns; the ECO revision's setup is used
@@ -205,8 +205,8 @@ items are those of the table below, rebuilt from the release commit.
   all six parts passed on run 22's base GDS, the latch-up rules LU.c and
   LU.c1 after 224 minutes. On run 24's base GDS, the release's, LU.a,
   LU.d, LU.d1 and the metal rules passed, and NW.a and LU.c were stopped
-  to free memory, so they are unchecked there. No ECO revision's GDS has
-  been run with the extra rules (records R11 and R12).
+  to free memory, so they are unchecked there. On run 24's ECO GDS only
+  LU.a and LU.d were run, and passed (records R11 and R12).
 - The block has no decoupling capacitance. Decap cells placed before
   detailed routing routed clean (50,579 cells, 1.65 nF, in a trial on the
   new tree's global route), but the finish stage and the ECO rounds delete
