@@ -43,7 +43,7 @@ FINAL        ?= $(RESULTS)
 CHECKS_OUT   ?= build/checks/base
 
 .PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps signoff-eco eco-round1 signoff-eco-round1 early check-floorplan picture ci clean \
-        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed
+        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed decap-cap
 
 all: place check-floorplan early
 
@@ -101,7 +101,7 @@ grt: cts
 	$(STAGE) grt cts "" "$(RESULTS)/5_1_*" $(BACKEND) do-grt
 
 route: grt
-	$(STAGE) route grt "" "$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*" $(BACKEND) \
+	$(STAGE) route grt "flow/hooks/decap.tcl" "$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*" $(BACKEND) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The finish stage repairs slew, load and timing on the extracted wires of
@@ -263,6 +263,21 @@ checks-fail: place
 	$(PYTHON_EXE) scripts/check_topmetal2.py --defect build/checks/topmetal2/defect.gds; test $$? -eq 1
 	$(PYTHON_EXE) scripts/check_keepout.py --defect build/checks/keepout/defect.gds build/checks/keepout/defect.def; \
 	    test $$? -eq 1
+
+# ------------------------------------------------------------------------------
+# Decap cells
+# ------------------------------------------------------------------------------
+
+# Capacitance of the kit's decap cells, which flow/hooks/decap.tcl uses.
+# ngspice finds the kit's models and cell netlists through a .spiceinit
+# written in the run folder.
+decap-cap:
+	mkdir -p build/decap
+	printf '%s\n' \
+	    'setcs sourcepath = ( $$sourcepath $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice )' \
+	    'osdi $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/osdi/psp103.osdi' > build/decap/.spiceinit
+	cd build/decap && ngspice -b $(CURDIR)/scripts/decap_cap.sp > decap_cap.log 2>&1
+	grep -E '^(0|i\(v)' build/decap/decap_cap.log
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -11,7 +11,8 @@ The plan was reviewed against the requirements by reading, with concrete
 cases worked through it: ordinary operation, limits, errors and mode changes,
 and the area, timing and floorplan budgets. A second reading of the plan
 added rows DR-15 to DR-17, and the clock tree of release 1.1 was reviewed
-from the specification alone (DR-18 to DR-21). Each row below gives the
+from the specification alone (DR-18 to DR-21), as were the decap cells of
+section 9.4 (DR-22 to DR-27). Each row below gives the
 failing case, its severity, the fix now in the specification, and the bench run, proof or flow
 run that covers it. Bench runs are named by their plusargs.
 
@@ -87,4 +88,26 @@ DR-21   minor     The new tree moves the insertion delay (placed         The int
                   estimate 2.58 to 3.27 ns against 2.79 to 3.38 ns at    latency from each clock to the registers and the
                   slow), so a chip tree balanced to release 1.0's        SRAM clock pins, earliest and latest, at every
                   figure captures about 0.16 ns early.                   corner.
+DR-22   serious   The decap budget counts the tree's 0.14 nC a cycle     Not changed in this revision. Decap cells alone at  ``check-routed`` (decap, at least
+                  but not the registers' own clock-pin charge, which     10% for both charges need 2.2 nF, 42% of the free   1.2 nF) on both revisions
+                  Liberty puts at about 17.6 fC a flop (0.125 nC for     area. The grid and the idle logic's own
+                  7,083 core flops). By the same model 1.2 nF then       capacitance share the registers' charge, which no
+                  droops 18%, not 10%.                                   check measures. Listed as open.
+DR-23   serious   The decap cells are of class CORE SPACER, and          The stages after routing delete the plain fill by   ``check-routed`` (decap count and
+                  ``remove_fillers`` deletes every such instance that    its cells' names (``remove_fill_cells``) and never  fixed status) on both revisions, run
+                  is not LOCKED: three FIRM, PLACED and LOCKED decaps    call ``remove_fillers``.                            25
+                  left one after it.
+DR-24   serious   60% of the free sites in a 10 um square can still      Not changed. The ECO rounds were run on the decap   ECO sign-off of run 25
+                  take the only gap in one row beside a gate on a        base and their result is the test; a cap per row
+                  critical path, so an ECO round may find no room to     segment is the fix if they fail.
+                  size that gate up.
+DR-25   minor     The platform's default fill list holds the decap       ``FILL_CELLS`` names ``sg13g2_fill_1`` and          ``check-routed`` (decaps placed
+                  cells, so the fill stage and the ECO refill would put  ``sg13g2_fill_2`` only, and every refill in the     after routing are not fixed)
+                  decaps into routed gaps again.                         hooks uses the same two cells.
+DR-26   minor     Counting the decap area in the ECO's area cap would    Both the ECO caps' own check and section 12 leave   ``make eco-caps``
+                  raise its base by about a third.                       physical-only cells, fill and decap, out of
+                                                                         instances and area.
+DR-27   minor     Decap cells near an SRAM clock buffer may fill the 40  Not changed. The channel blockage is soft and       count of decap cells in the
+                  um channels that section 9.2 keeps for repair          binds global placement only. Decap cells add no     channels, record R13
+                  buffers.                                               routing, and at most 60% of any square is taken.
 ======  ========  =====================================================  ==================================================  ====================================

@@ -102,6 +102,11 @@ specification crosses the block's TopMetal1 straps, and the chip's own drop
 adds to them, so the chip budget must leave the block its share of the 3%
 limit.
 
+Decap cells between VDD and VSS, 1.2 nF in all (typical estimate), stand
+beside the block's clock buffers and clock gates. They are sized to the
+clock network's own charge a cycle, so the chip's grid and decoupling must
+still carry the registers' clock charge and the logic's switching current.
+
 4 Revisions
 ===========
 
@@ -138,7 +143,7 @@ File                               Corner or mode   Written by
 =================================  ===============  ===============================================
 ``whitchurch_fdc.gds``             --               copy of the final GDS
 ``whitchurch_fdc.lef``             --               ``write_abstract_lef``, mended (5.1)
-``whitchurch_fdc.v``               --               ``write_verilog``, fill cells left out
+``whitchurch_fdc.v``               --               ``write_verilog``, fill and decap cells left out
 ``whitchurch_fdc_CORNER.lib``      slow, typ, fast  ``write_timing_model``, a session each (5.2)
 ``whitchurch_fdc_CORNER.spef``     slow, typ, fast  ``flow/hooks/extract_corners.tcl``
 ``whitchurch_fdc_MODE.sdc``        func, shift      ``write_sdc`` of the project's SDC (5.3)

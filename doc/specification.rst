@@ -348,6 +348,32 @@ TopMetal1 strap of the same net is a feed point (784 for each of VDD and VSS
 on the present outline), written into the sign-off settings by
 ``scripts/feed_points.tcl``.
 
+Decap cells give the clock network local charge. The clock network draws
+22.2 mW at 133.3 MHz on the routed base of run 24 (typical corner), which
+is 0.14 nC a cycle at 1.2 V. Held to a droop of 10% (0.12 V) by decap
+cells alone, without the grid or the idle logic, that charge needs
+1.2 nF. The registers' own clock-pin charge, about 0.125 nC a cycle more
+by Liberty, is left to the grid and the idle logic. The kit's cells give the following capacitance between VDD and
+VSS at the typical corner (``make decap-cap``, ngspice on the kit's cell
+netlists).
+
+==================  ===========  ===========  ================
+Cell                Size (um)    Capacitance  Leakage at 1.2 V
+==================  ===========  ===========  ================
+``sg13g2_decap_4``  1.92 x 3.78  17.9 fF      0.33 nA
+``sg13g2_decap_8``  3.36 x 3.78  35.5 fF      0.67 nA
+==================  ===========  ===========  ================
+
+The cells are placed after global routing and before detailed routing
+(``flow/hooks/decap.tcl``). Every gap is offered to them, and those nearest
+a clock buffer or clock gate are kept until they hold 1.2 nF. No 10 um
+square gives more than 60% of its free sites to decap cells, so the repair
+after routing and the ECO rounds keep room in every neighbourhood. The
+kept cells are fixed, and the later stages remove and refill only the plain
+fill. The router therefore sees the decap cells' Metal1 supply fingers,
+which come to 0.13 um of the cell edge. Decap cells put into the gaps of a
+routed layout broke M1.b (0.18 um) against the router's Metal1 pads.
+
 9.5 Clock tree
 --------------
 
@@ -520,7 +546,7 @@ Standard-cell area added                        2%        0.00%        0.00%
 ==============================================  ========  ===========  ===========
 
 Instances are counted over the base's cells without the macros and the
-physical-only cells (fill), and area over the standard cells.
+physical-only cells (fill and decap), and area over the same cells.
 ``scripts/check_eco_caps.py`` compares the two databases; it fails on the
 placed database against the routed base, whose tree and repairs exceed
 both caps. The revision's sign-off configuration

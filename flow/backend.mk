@@ -34,11 +34,13 @@ export FDC_HOLD_MARGIN        = 0.05
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_HOOKS)/decap.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 
-# Plain fill only: the kit's decap cells break M1.b beside some cells.
+# The decap cells are in place before routing (decap.tcl). Put into the
+# routed gaps, they broke M1.b beside the router's Metal1 pads.
 export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -63,6 +63,8 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 24     base      signed off  +0.310    0         +0.031    0         0      1.43        R12
 24     eco1      signed off  +0.144    0         +0.031    0         0      1.43        R12
 24     eco       signed off  +0.157    0         +0.031    0         0      1.43        R12
+25     base      signed off  +0.330    0         +0.034    0         0      1.43        R13
+25     eco       signed off  +0.177    0         +0.034    0         0      1.43        R13
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -110,4 +112,6 @@ Run 23, the same at commit f83ad71, was stopped in detailed routing and
 gave no figures. Run 24 is the release build of release 1.1: one ``make
 signoff`` from a clean clone of commit fcc2502, whose ECO rounds keep a
 resized cell in its row, with sign-off's figures of the base, the first
-round alone and the ECO revision at 7.25 ns (record R12).
+round alone and the ECO revision at 7.25 ns (record R12). Run 25 adds decap
+cells before detailed routing to run 24's globally routed base and runs
+the stages after it, with sign-off's figures (record R13).

@@ -474,6 +474,30 @@ foreach {domain chains} {clk_core {0 1 2 3 4 5} clk_cfg {6 7}} {
         "chain lengths $shortest to $longest (within 10%)"
 }
 
+# ------------------------------------------------------------------------------
+# Decap cells
+# ------------------------------------------------------------------------------
+
+# The routed layout keeps the 1.2 nF that decap.tcl placed before routing.
+if {$stage eq "routed"} {
+    set decap_ff [dict create sg13g2_decap_8 35.5 sg13g2_decap_4 17.9]
+    set decaps   0
+    set loose    0
+    set total_ff 0.0
+    foreach inst [$block getInsts] {
+        set cell [[$inst getMaster] getName]
+        if {[dict exists $decap_ff $cell]} {
+            incr decaps
+            set total_ff [expr {$total_ff + [dict get $decap_ff $cell]}]
+            if {[$inst getPlacementStatus] ne "FIRM"} {
+                incr loose
+            }
+        }
+    }
+    report decap [expr {$total_ff >= 1.2e6 && $loose == 0}] \
+        [format "%d cells, %.3f nF (at least 1.2), %d not fixed" $decaps [expr {$total_ff / 1e6}] $loose]
+}
+
 if {$failures} {
     exit 1
 }

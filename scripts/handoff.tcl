@@ -62,7 +62,7 @@ if {$corner ne "typ"} {
 # Netlist
 # ------------------------------------------------------------------------------
 
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $out/whitchurch_fdc.v
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $out/whitchurch_fdc.v
 
 # ------------------------------------------------------------------------------
 # Abstract

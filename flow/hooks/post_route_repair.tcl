@@ -43,7 +43,7 @@ set block  [ord::get_db_block]
 source [file join [file dirname [info script]] reroute.tcl]
 set before [net_snapshot $block]
 
-remove_fillers
+remove_fill_cells $block
 
 # ------------------------------------------------------------------------------
 # Parasitics

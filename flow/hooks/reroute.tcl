@@ -2,6 +2,16 @@
 # reroute.tcl : net snapshot and rerouting of changed nets
 # ==============================================================================
 
+# The plain fill goes before an edit and comes back after it. remove_fillers
+# would also take the decap cells, which must stay where the router saw them.
+proc remove_fill_cells {block} {
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 # A net's pins, with each cell's place and master
 proc net_state {net} {
     set pins {}

@@ -46,7 +46,7 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] reroute.tcl]
 set nets_before [net_snapshot $block]
 
-remove_fillers
+remove_fill_cells $block
 
 set insts_before [dict create]
 foreach inst [$block getInsts] {
