@@ -202,6 +202,29 @@ error in 19 minutes each, and the run was stopped at 17:54, so NW.a,
 LU.c, LU.d1 and the metal part are unchecked on the ECO GDS. LU.c's part
 alone takes longer than the session had left.
 
+Both GDS files were later checked again in full, each by its own
+``signoff run --only drc`` with four parts at a time, started
+together at 18:28 and first on the machine. Run 25 (record R13) ran
+beside them on eight more cores from 18:38, so the times below are
+longer than a run alone. The table gives each part's verdict and time
+from the deck's own log.
+
+================================  ===============================  ===============================
+Part (kit deck)                   Run 24, base GDS                 Run 24, ECO GDS
+================================  ===============================  ===============================
+LU.a (latch-up)                   0 errors, 24 min                 0 errors, 24 min
+LU.d                              0 errors, 26 min                 0 errors, 25 min
+LU.d1                             0 errors, 25 min (queued)        0 errors, 25 min (queued)
+M1.c and 87 other metal rules     0 errors, 13 min (queued)        0 errors, 14 min (queued)
+NW.a and 178 other rules          0 errors, 164 min                0 errors, 164 min
+LU.c and LU.c1                    0 errors, 269 min                0 errors, 278 min
+================================  ===============================  ===============================
+
+Every part finished with no error on both GDS files, and sign-off's drc
+check passed on each (3 of 3 items, 16,524 s on the base and 17,087 s on
+the ECO revision). The kit's extra rules are therefore clean on both
+layouts of release 1.1. Density was not checked.
+
 4 Metal fill on release 1.1's base (F4)
 =======================================
 

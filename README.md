@@ -111,8 +111,7 @@ latency table, and the project's own checks (scan flush, four-state,
 routed floorplan and keep-out, TopMetal2, ECO caps).
 
 Open: nothing that sign-off or its release bars judge, on either release
-(`signoff/pending` is empty). Not closed: the kit's extra DRC rules LU.c and LU.c1 on run 24's GDS
-files, the tree's skew (0.73 ns
+(`signoff/pending` is empty). Not closed: the tree's skew (0.73 ns
 against release 1.0's 0.44 ns), the decap budget for the registers' own
 clock charge (design review, DR-22), a clean release build with the decap
 cells, and the fill's density checks. The weaknesses below are known and
@@ -165,10 +164,9 @@ rebuild them from the release commit.
 | Documents | `doc/` (specification, interface, integration notes, design review), `runs/` | -- |
 
 The findings of the release 1.0 review each have their run in records R11
-and R12. The kit's extra DRC rules passed in every part on run 22's base
-GDS, LU.c included (224 min); on run 24's base GDS the four short parts
-passed and NW.a and LU.c were stopped, and on the ECO revision's GDS only
-LU.a and LU.d were run, and passed. The latency table is in the integration notes. The ECO rounds'
+to R13. The kit's extra DRC rules passed in every part on run 22's base
+GDS and on both of run 24's GDS files, the release's, where LU.c and
+LU.c1 took 269 and 278 minutes (record R12, section 3). The latency table is in the integration notes. The ECO rounds'
 rerouted-net counts come from untouched clock nets whose pin access the
 router switches back and forth. The platform's metal fill costs the base
 0.086 ns and the ECO revision 0.055 ns; the ECO revision's setup is used
@@ -217,14 +215,13 @@ items are those of the table below, rebuilt from the release commit.
 - The DRC's extra rules are left out of sign-off, as a release does for a
   block of this size. Run by `signoff run --only drc` with
   `decks.extra_rules = true` in a configuration outside the repository,
-  all six parts passed on run 22's base GDS, the latch-up rules LU.c and
-  LU.c1 after 224 minutes. On run 24's base GDS, the release's, LU.a,
-  LU.d, LU.d1 and the metal rules passed, and NW.a and LU.c were stopped
-  to free memory, so they are unchecked there. On run 24's ECO GDS only
-  LU.a and LU.d were run, and passed (records R11 and R12).
+  all six parts passed on run 22's base GDS and on run 24's base and ECO
+  GDS files, LU.c and LU.c1 after 224 to 278 minutes (records R11 and
+  R12). They were not run on run 25's GDS files, which carry the decap
+  cells.
 - The decap cells hold 1.2 nF, sized to the clock network's own charge
   of 0.14 nC a cycle at 10% droop. The registers' clock pins draw about
-  0.125 nC more, which decap cells alone would hold only to 18%; the grid
+  0.125 nC more, which decap cells alone would hold only to 18%. The grid
   and the idle logic's capacitance share it, and no check measures the
   droop (design review, DR-22). Decap cells were placed and checked only
   on run 25, and the kit's extra DRC rules were not run on its GDS.
