@@ -54,7 +54,9 @@ written by the stage runner's hash of the new ``flow/backend.mk``, and
 round. The kit's extra DRC rules ran on run 24's GDS beside it on eight
 cores (section 4), so its times are longer than a run alone.
 
-The hook's line from the route log follows.
+The hook's header comment was reworded after the run to match the
+review (DR-24); its commands are those that run 25 ran. The hook's line
+from the route log follows.
 
 .. code-block:: text
 
@@ -89,7 +91,7 @@ blockage for global placement, 49 decap cells stand (45 ``decap_8`` and
 ``make signoff SIGNOFF_ARGS=--record CORES=8 SIGNOFF_CORES=5`` then ran the
 base's layout checks and sign-off, and the ECO rounds on the new base with
 their checks and sign-off. The own check's new ``decap`` line read as
-follows on both revisions.
+follows on both revisions and on the first round alone.
 
 .. code-block:: text
 
@@ -105,6 +107,7 @@ Sign-off's verdicts follow.
 
    SIGNOFF PASS whitchurch_fdc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF PASS whitchurch_fdc_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS whitchurch_fdc_eco_round1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 The table below sets run 25 against run 24. Every figure is sign-off's,
 timing at the slow corner for setup and the fast corner for hold.
@@ -137,11 +140,23 @@ of area, so the 40% of free sites left in each square was room enough
 runs on the ECO revision ran beside the first round's own build, which
 lengthened them.
 
+The first ECO round alone (``make signoff-eco-round1``) resized five
+cells and moved one (0.01% and 0.00%) and passed with +0.072 ns at
+7.25 ns and 117.4 mW, where the round's own timing before routing had
+read +0.147 ns (run 24's first round alone passed with +0.144 ns). Where
+the 0.075 ns went in routing was not traced; the second round, timed on
+the wires extracted after the first, ends at +0.177 ns. ``make handoff
+handoff-check`` and ``make handoff-eco handoff-check-eco`` then wrote both revisions' views, with no decap or fill
+cell in the netlists, and read them back within tolerance at every corner
+(``handoff_readback: PASS`` at slow, typical and fast, 358 port figures
+each, on both revisions).
+
 4 Not run
 =========
 
 - A ``make signoff`` from a clean clone with the decap cells. Run 25
   reused run 24's stages up to global routing.
+- A trace of the first round's loss in routing (above).
 - The kit's extra DRC rules on run 25's GDS files.
 - A measurement of the supply droop. The 1.2 nF rests on the charge
   budget of section 1 and the typical-corner capacitance.

@@ -64,6 +64,7 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 24     eco1      signed off  +0.144    0         +0.031    0         0      1.43        R12
 24     eco       signed off  +0.157    0         +0.031    0         0      1.43        R12
 25     base      signed off  +0.330    0         +0.034    0         0      1.43        R13
+25     eco1      signed off  +0.072    0         +0.034    0         0      1.43        R13
 25     eco       signed off  +0.177    0         +0.034    0         0      1.43        R13
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 

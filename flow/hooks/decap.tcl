@@ -9,7 +9,7 @@
 # Every gap is first filled with candidates, and the decap cells nearest a
 # clock driver are kept until the target is reached. No 10 um bin gives
 # more than 60% of its free sites to decap cells, so the finishing repair
-# and the ECO rounds still find room beside every cell. The kept cells are
+# and the ECO rounds keep room in every neighbourhood. The kept cells are
 # fixed, and the later stages remove only the plain fill.
 
 set target_ff    1200000.0

@@ -55,19 +55,22 @@ agree within 1 ps.
 
 Release 1.0 stays named and buildable at commit 4d97b1b (below).
 
-Later commits add decap cells to release 1.1's layout: 36,834 cells that
+Commit fd67fa5 adds decap cells to release 1.1's layout: 36,834 cells that
 hold 1.2 nF beside the clock network, placed before detailed routing and
 kept by every later stage (specification, section 9.4; record R13). Run 25
-built both revisions with them, starting from run 24's global routes
+built both revisions with its scripts, starting from run 24's global routes
 (the change reaches no earlier stage), by `make close` and `make signoff
 SIGNOFF_ARGS=--record CORES=8`. Its base gave `SIGNOFF PASS whitchurch_fdc`
 (28 checks, +0.330 ns, 113.5 mW, DRC and LVS clean) and its ECO revision
 `SIGNOFF PASS whitchurch_fdc_eco` (29 checks, +0.177 ns at 7.25 ns,
 117.4 mW, seven cells resized and two moved, 0.01% and 0.00% against the
-caps). Its first ECO round alone was not signed off. A `make signoff`
-from a clean clone of the decap commit has not been run, so release 1.1
-remains the released layout. The base and ECO rows of `runs/signoff.csv`
-now hold run 25's figures (run 24's stand in it at commit 2f867cc).
+caps). Its first ECO round alone gave `SIGNOFF PASS
+whitchurch_fdc_eco_round1` (29 checks, +0.072 ns, five cells resized
+and one moved). `make handoff`, `make handoff-eco` and both read-back
+checks passed on run 25's layouts. A `make signoff` from a clean clone of
+the decap commit has not been run, so release 1.1
+remains the released layout. `runs/signoff.csv` now holds run 25's
+figures (run 24's stand in it at commit 2f867cc).
 
 Targets against measured results follow. Both columns are sign-off's
 figures from run 24 at commit fcc2502 (record R12 gives the detail, and
@@ -224,7 +227,9 @@ items are those of the table below, rebuilt from the release commit.
   0.125 nC more, which decap cells alone would hold only to 18%. The grid
   and the idle logic's capacitance share it, and no check measures the
   droop (design review, DR-22). Decap cells were placed and checked only
-  on run 25, and the kit's extra DRC rules were not run on its GDS.
+  on run 25, and the kit's extra DRC rules were not run on its GDS. On
+  that base the first ECO round alone kept +0.072 ns after routing,
+  against +0.147 ns before it, and the loss was not traced (record R13).
 - Each ECO round's detailed routing still reroutes 60 to 80 untouched
   clock nets with a non-default rule, switching their pin access (record
   R11, section 3); the round's timing after routing is judged on the
