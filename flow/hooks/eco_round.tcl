@@ -53,9 +53,13 @@ set nets_before [net_snapshot $block]
 
 remove_fill_cells $block
 
+proc inst_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 set insts_before [dict create]
 foreach inst [$block getInsts] {
-    dict set insts_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set insts_before [$inst getName] [inst_state $inst]
 }
 
 # ------------------------------------------------------------------------------
@@ -102,6 +106,13 @@ source [file join [file dirname [info script]] upsize_paths.tcl]
 # its driver and legalized later; a move that gains less than 5 ps under
 # the margin, lowers the worst slack, takes hold under min_hold or adds a
 # slew or load miss is taken back.
+#
+# setOrient keeps a cell's origin, so a flip between R0 and MX alone moves
+# its box by a row. Every move here sets the orientation first and the
+# location after it. In run 25 a failed trial of place22137, taken back in
+# the other order, left it a row up. The legalizer moved it back and the
+# global router rerouted its input net from Metal5 to Metal3, which cost
+# lane 2's rotator path 0.075 ns.
 set moved_buffers [dict create]
 set tried {}
 for {set step 0} {$step < 10} {incr step} {
@@ -150,8 +161,8 @@ for {set step 0} {$step < 10} {incr step} {
         set location       [$inst getLocation]
         set orient         [$inst getOrient]
         lassign [$driver getLocation] driver_x driver_y
-        $inst setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
         $inst setOrient [$driver getOrient]
+        $inst setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
         set nets [get_nets -of_objects [get_pins -of_objects $cell]]
         foreach net $nets {
             est::estimate_parasitic_net $net
@@ -166,8 +177,8 @@ for {set step 0} {$step < 10} {incr step} {
                       [$inst getName] [$driver getName] $gain [worst_slack -max]]
             break
         }
-        $inst setLocation {*}$location
         $inst setOrient $orient
+        $inst setLocation {*}$location
         read_extracted
     }
 }
@@ -216,8 +227,8 @@ dict for {name place} $moved_buffers {
     set inst [$block findInst $name]
     lappend edits [list $inst [$inst getLocation] [$inst getOrient]]
     lassign $place location orient
-    $inst setLocation {*}$location
     $inst setOrient $orient
+    $inst setLocation {*}$location
 }
 global_route -start_incremental
 foreach edit $edits {
@@ -225,8 +236,8 @@ foreach edit $edits {
     if {$second eq ""} {
         replace_cell [$inst getName] $first
     } else {
-        $inst setLocation {*}$first
         $inst setOrient $second
+        $inst setLocation {*}$first
     }
 }
 
@@ -234,13 +245,31 @@ foreach edit $edits {
 # Legalize changed cells only
 # ------------------------------------------------------------------------------
 
+# Every other cell must stand exactly as it stood. The legalizer would
+# move one that does not, and the global router would reroute its nets.
+set strays {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts_before $name] && ![dict exists $sized $name]
+        && ![dict exists $moved_buffers $name] && [dict get $insts_before $name] ne [inst_state $inst]} {
+        lappend strays "$name [dict get $insts_before $name] -> [inst_state $inst]"
+    }
+}
+if {[llength $strays]} {
+    puts "eco_round: FAIL [llength $strays] cells changed outside the round's edits"
+    foreach stray $strays {
+        puts "eco_round: changed $stray"
+    }
+    exit 1
+}
+
 # Cells that the round left as they were are locked, so the legalizer moves
 # only the resized and moved ones; each is PLACED again afterwards.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $insts_before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict get $insts_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        && [dict get $insts_before $name] eq [inst_state $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -259,10 +288,10 @@ foreach inst [$block getInsts] {
         incr added
         continue
     }
-    lassign [dict get $insts_before $name] master location
+    lassign [dict get $insts_before $name] master location orient
     if {$master ne [[$inst getMaster] getName]} {
         incr resized
-    } elseif {$location ne [$inst getLocation]} {
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
         incr moved
     }
 }
