@@ -43,7 +43,8 @@ FINAL        ?= $(RESULTS)
 CHECKS_OUT   ?= build/checks/base
 
 .PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps signoff-eco eco-round1 signoff-eco-round1 early check-floorplan picture ci clean \
-        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed decap-cap
+        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed decap-cap \
+        fill fill-eco fill-eco-round1 fill-layout-base fill-layout-eco fill-layout-eco-round1 fill-timing
 
 all: place check-floorplan early
 
@@ -142,25 +143,110 @@ close: finish
 	        openroad -no_init -exit -threads $(CORES) flow/hooks/timing_round.tcl > $(LOGS)/6_0_closing_round.log && \
 	    $(BACKEND) do-6_report do-gds'
 
+# ------------------------------------------------------------------------------
+# Density fill
+# ------------------------------------------------------------------------------
+
+# Each revision's GDS is filled to the kit's density rules in its top cell
+# (scripts/fill.py, one layer a process), clear of the clock nets and of the
+# nets within 0.5 ns of setup at 7.25 ns (scripts/fill_keepaway.tcl). The
+# database holds no fill. The filled wires are then extracted with the fill
+# as grounded metal for the own timing check (fill-timing). $(1) results
+# folder, $(2) FDC_KEEPAWAY_SPEF=... where the nets are chosen, or nothing
+# where the base's list is read.
+FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_INPUTS := scripts/fill.py scripts/fill_keepaway.tcl flow/hooks/extract_corners.tcl
+KLAYOUT     := klayout -b -r scripts/fill.py
+
+define fill_layout
+	FDC_KEEPAWAY_ODB=$(1)/6_final.odb FDC_KEEPAWAY_NETS=$(RESULTS)/6_2_keepaway_nets.txt $(2) \
+	FDC_KEEPAWAY_OUT=$(1)/6_2_keepaway.txt \
+	    openroad -no_init -exit -threads 1 scripts/fill_keepaway.tcl > $(1)/6_2_keepaway.log
+	status=0; pids=""; \
+	for layer in $(FILL_LAYERS); do \
+	    $(KLAYOUT) -rd input=$(1)/6_final.gds -rd layers=$$layer -rd keepaway=$(1)/6_2_keepaway.txt \
+	        -rd boxes=$(1)/6_2_fill_$$layer.txt > $(1)/6_2_fill_$$layer.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	exit $$status
+	cat $(foreach layer,$(FILL_LAYERS),$(1)/6_2_fill_$(layer).txt) > $(1)/6_2_fill.txt
+	grep -h '% of the die' $(foreach layer,$(FILL_LAYERS),$(1)/6_2_fill_$(layer).log)
+	$(KLAYOUT) -rd input=$(1)/6_final.gds -rd merge=$(1)/6_2_fill.txt -rd output=$(1)/6_filled.gds \
+	    > $(1)/6_2_merge.log
+	FDC_EXTRACT_ODB=$(1)/6_final.odb FDC_EXTRACT_STEM=$(1)/6_2_filled FDC_EXTRACT_FILL=$(1)/6_2_fill.txt \
+	    $(EXTRACT) > $(1)/6_2_extract_filled.log
+endef
+
+# The base chooses the nets to keep clear on its own wires without fill.
+fill: close
+	$(STAGE) fill close "$(FILL_INPUTS)" "$(RESULTS)/6_2_* $(RESULTS)/6_filled.gds" \
+	    $(MAKE) --no-print-directory fill-layout-base
+
+fill-layout-base:
+	FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(RESULTS)/6_2_unfilled \
+	    $(EXTRACT) > $(RESULTS)/6_2_extract_unfilled.log
+	$(call fill_layout,$(RESULTS),FDC_KEEPAWAY_SPEF=$(RESULTS)/6_2_unfilled_slow.spef)
+
+fill-eco: eco fill
+	$(STAGE) fill_eco eco "$(FILL_INPUTS) $(RESULTS)/6_2_keepaway_nets.txt" \
+	    "$(ECO_RESULTS)/6_2_* $(ECO_RESULTS)/6_filled.gds" $(MAKE) --no-print-directory fill-layout-eco
+
+fill-layout-eco:
+	$(call fill_layout,$(ECO_RESULTS),)
+
+fill-eco-round1: eco-round1 fill
+	$(STAGE) fill_eco_round1 eco_round1 "$(FILL_INPUTS) $(RESULTS)/6_2_keepaway_nets.txt" \
+	    "$(ECO1_RESULTS)/6_2_* $(ECO1_RESULTS)/6_filled.gds" $(MAKE) --no-print-directory fill-layout-eco-round1
+
+fill-layout-eco-round1:
+	$(call fill_layout,$(ECO1_RESULTS),)
+
+# Setup and hold of both modes at every corner on the filled wires of FINAL,
+# at CORE_PERIOD; sign-off's own extraction reads the database, which holds
+# no fill. Each session's last line is kept in fill_timing.txt.
+CORE_PERIOD ?= 7.5
+
+fill-timing: fill
+	mkdir -p $(CHECKS_OUT)
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow typ fast; do \
+	        spef=$(FINAL)/6_2_filled_$$corner.spef; \
+	        test $$corner = typ && spef=$(FINAL)/6_2_filled_nominal.spef; \
+	        FDC_CORE_PERIOD=$(CORE_PERIOD) FDC_TIMING_ODB=$(FINAL)/6_final.odb FDC_TIMING_SPEF=$$spef \
+	        FDC_TIMING_CORNER=$$corner FDC_TIMING_MODE=$$mode \
+	            openroad -no_init -exit -threads 1 scripts/fill_timing.tcl \
+	            > $(CHECKS_OUT)/fill_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	    done; \
+	done; \
+	grep -h '^fill_timing:' $(CHECKS_OUT)/fill_timing_*.log > $(CHECKS_OUT)/fill_timing.txt; \
+	cat $(CHECKS_OUT)/fill_timing.txt; \
+	test $$(grep -c '^fill_timing:' $(CHECKS_OUT)/fill_timing.txt) -eq 6 || status=1; \
+	exit $$status
+
 # The 137.9 MHz revision is two ECO rounds (flow/hooks/eco_round.tcl at
 # 7.25 ns) on the routed base database, the second on the wires extracted
-# after the first, finished by the flow's report and GDS steps in a
+# after the first, both on wires extracted with the base's fill (the fill
+# beside the nets that the first round rerouted left out), finished by the flow's report and GDS steps in a
 # variant folder of its own. A second round with nothing under the margin
 # changes nothing. The margin is 0.15 ns because rerouting a few nets moved
 # lane 2's read capture by up to 20 fF a net once extracted (run 17).
 ECO_ROUND := FDC_CORE_PERIOD=7.25 FDC_ROUND_OUT=$(ECO_RESULTS) FDC_ROUND_SETUP=0.15 \
              openroad -no_init -exit -threads $(CORES) flow/hooks/eco_round.tcl
 
-eco: close
-	$(STAGE) eco close "flow/hooks/eco_round.tcl flow/hooks/reroute.tcl flow/hooks/upsize_paths.tcl flow/hooks/fastroute.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
+eco: fill
+	$(STAGE) eco fill "flow/hooks/eco_round.tcl flow/hooks/reroute.tcl flow/hooks/upsize_paths.tcl flow/hooks/fastroute.tcl flow/hooks/extract_corners.tcl constraints/func.sdc" \
 	    "$(ECO_RESULTS)/6_*" sh -c ' \
 	    mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 	    FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_base \
+	    FDC_EXTRACT_FILL=$(RESULTS)/6_2_fill.txt \
 	        $(EXTRACT) > $(ECO_LOGS)/6_0_extract.log && \
 	    FDC_ROUND_START=$(RESULTS)/6_final.odb \
 	    FDC_ROUND_SPEF=slow=$(ECO_RESULTS)/6_0_base_slow.spef,fast=$(ECO_RESULTS)/6_0_base_fast.spef \
 	        $(ECO_ROUND) > $(ECO_LOGS)/6_0_round1.log && \
 	    FDC_EXTRACT_ODB=$(ECO_RESULTS)/6_1_fill.odb FDC_EXTRACT_STEM=$(ECO_RESULTS)/6_0_round1 \
+	    FDC_EXTRACT_FILL=$(RESULTS)/6_2_fill.txt FDC_EXTRACT_FILL_BASE=$(RESULTS)/6_final.odb \
 	        $(EXTRACT) > $(ECO_LOGS)/6_0_extract_round1.log && \
 	    FDC_ROUND_START=$(ECO_RESULTS)/6_1_fill.odb \
 	    FDC_ROUND_SPEF=slow=$(ECO_RESULTS)/6_0_round1_slow.spef,fast=$(ECO_RESULTS)/6_0_round1_fast.spef \
@@ -223,13 +309,13 @@ picture: place
 # Checks of the final layout
 # ------------------------------------------------------------------------------
 
-check-routed: close
+check-routed: fill
 	mkdir -p $(CHECKS_OUT)
 	FDC_CHECK_ODB=$(FINAL)/6_final.odb FDC_CHECK_STAGE=routed FDC_FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl > $(CHECKS_OUT)/check_routed.log
 	grep -E '^(PASS|FAIL)' $(CHECKS_OUT)/check_routed.log
 	! grep -q '^FAIL' $(CHECKS_OUT)/check_routed.log
-	$(PYTHON_EXE) scripts/check_keepout.py $(FINAL)/6_final.gds $(FINAL)/6_final.def
+	$(PYTHON_EXE) scripts/check_keepout.py $(FINAL)/6_filled.gds $(FINAL)/6_final.def
 
 scan-flush: close
 	python3 scripts/scan_flush.py $(FINAL)/6_final.v $(CHECKS_OUT)/scan_flush
@@ -243,15 +329,15 @@ four-state:
 four-state-netlist: close
 	scripts/four_state.sh --netlist $(FINAL)/6_final.v --work $(CHECKS_OUT)/four_state
 
-topmetal2: close
-	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/6_final.gds
+topmetal2: fill
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/6_filled.gds
 
 # The IR-drop feed points follow the routed outline; the file is committed.
 feed-points: close
 	FDC_FEED_ODB=$(RESULTS)/6_final.odb FDC_FEED_TOML=signoff/feed_points.toml \
 	    openroad -no_init -exit -threads 1 scripts/feed_points.tcl
 
-layout-checks: check-routed scan-flush four-state four-state-netlist topmetal2
+layout-checks: check-routed scan-flush four-state four-state-netlist topmetal2 fill-timing
 
 # Each own check must fail, with status 1, on a defect made for it.
 checks-fail: place
@@ -303,14 +389,14 @@ define handoff_views
 	    FDC_CORE_PERIOD=$(3) FDC_HANDOFF_ODB=$(1)/6_final.odb FDC_HANDOFF_MODE=$$mode FDC_HANDOFF_DIR=$(2) \
 	        openroad -no_init -exit -threads $(CORES) scripts/handoff_sdc.tcl > $(2)/sdc_$$mode.log || exit 1; \
 	done
-	cp $(1)/6_final.gds $(2)/whitchurch_fdc.gds
+	cp $(1)/6_filled.gds $(2)/whitchurch_fdc.gds
 endef
 
 # One folder for each revision: base (7.5 ns) and eco (7.25 ns)
-handoff: close
+handoff: fill
 	$(call handoff_views,$(RESULTS),$(HANDOFF)/base,7.5)
 
-handoff-eco: eco
+handoff-eco: fill-eco
 	$(call handoff_views,$(ECO_RESULTS),$(HANDOFF)/eco,7.25)
 
 # The views read back: $(1) views folder, $(2) results folder, $(3)
@@ -381,7 +467,7 @@ handoff-check-eco:
 # Both revisions: the base at 133.3 MHz and the ECO revision at 137.9 MHz,
 # each with the project's own layout checks and its sign-off run, side by
 # side. The base is signed off even where the ECO revision fails to build.
-signoff: close feed-points
+signoff: fill feed-points
 	$(MAKE) --no-print-directory -k layout-checks > build/layout_checks_base.log 2>&1 & \
 	    checks_run=$$!; \
 	    signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
@@ -398,8 +484,8 @@ signoff: close feed-points
 
 # Each ECO round is signed off: both rounds together here, and the first
 # alone by signoff-eco-round1 in its own variant folder.
-signoff-eco: eco
-	$(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CHECKS_OUT=build/checks/eco; \
+signoff-eco: fill-eco
+	$(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CORE_PERIOD=7.25 CHECKS_OUT=build/checks/eco; \
 	    checks=$$?; \
 	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
 	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco; \
@@ -408,8 +494,8 @@ signoff-eco: eco
 	    round1=$$?; \
 	    test $$checks -eq 0 && test $$verdict -eq 0 && test $$round1 -eq 0
 
-signoff-eco-round1: eco-round1
-	$(MAKE) --no-print-directory -k layout-checks FINAL=$(ECO1_RESULTS) CHECKS_OUT=build/checks/eco_round1; \
+signoff-eco-round1: fill-eco-round1
+	$(MAKE) --no-print-directory -k layout-checks FINAL=$(ECO1_RESULTS) CORE_PERIOD=7.25 CHECKS_OUT=build/checks/eco_round1; \
 	    checks=$$?; \
 	    python3 scripts/check_eco_caps.py $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb; \
 	    caps=$$?; \

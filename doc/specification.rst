@@ -444,6 +444,80 @@ bottom nodes give the spread (records R10 and R12). The skew costs
 0.063 ns of the base's setup margin (0.310 ns at 7.5 ns), and the chip's
 tree must be balanced to the latencies that the integration notes give.
 
+9.6 Density fill
+----------------
+
+The block is delivered filled to the kit's density rules inside its
+outline, so that the chip's fill step draws nothing over it below
+TopMetal2. The fill is drawn into the top cell of each revision's GDS
+(``scripts/fill.py``, ``make fill``) after the final database is written,
+and the database itself holds none. The rules and the plan are given in
+the table below. Densities are over the die (4,258,128 um2), drawn shapes
+and the macros' own layout included, and the drawn figures are those of
+run 25's base.
+
+=========  ==========  ==============  ======  =======  ===============  ============
+Layer      Global      800 um window   Drawn   Space    Shapes (um)      Planned
+           min to max  min to max      (%)     (um)                      total (%)
+=========  ==========  ==============  ======  =======  ===============  ============
+Activ      35 to 55    25 to 65        31.6    1.1      5, 2, 1 squares  36
+GatPoly    15 min      none            19.5    none     none             19.5
+Metal1     35 to 60    25 to 75        28.6    1.0      5, 2, 1 squares  37
+Metal2     35 to 60    25 to 75        12.7    0.42     squares, bars    38
+Metal3     35 to 60    25 to 75        17.5    0.42     squares, bars    37
+Metal4     35 to 60    25 to 75        11.3    2.0      5, 2, 1 squares  36
+Metal5     35 to 60    25 to 75        11.4    2.0      5, 2, 1 squares  36
+TopMetal1  25 to 70    none            13.5    5.0      10, 5 squares    43
+TopMetal2  25 to 70    none            0       none     none             0
+=========  ==========  ==============  ======  =======  ===============  ============
+
+The space is the fill's distance from every drawn shape of its layer,
+pins included. Fill pieces stand 0.42 um apart on Metal1 to Metal5 and on
+Activ, and 3 um apart on TopMetal1, and are between 1 and 5 um wide (10 um
+on TopMetal1), as the kit's filler rules ask. Metal2 and Metal3 carry most
+of the signal wiring and reach 35% only with the kit's minimum space, so
+they also take bars of 5 x 2, 5 x 1 and 2 x 1 um in the narrow gaps between
+wires, in both directions. Metal4 and Metal5 reach the minimum with 2 um of
+space and are kept near it, since their fill would otherwise take them to
+58% and 60%, the global maximum. TopMetal1 is filled between the supply
+straps, 5 um clear of them.
+
+Fill adds capacitance to the wires beside, above and below it. The nets
+that set the margin are kept clearer (``scripts/fill_keepaway.tcl``): every
+clock net, and every net whose driver has under 0.5 ns of setup slack at
+the slow corner at 7.25 ns on the unfilled base (about 3,000 nets on run
+25). On its own layer the fill stays 1.5 um from such a net, and on the
+layers above and below it stays 0.3 um clear of the net's outline, so
+that no fill lies over or under it. The ECO revision keeps the base's list
+of nets.
+
+Active fill stands only outside the cells, 1.1 um clear of every cell
+outline (AFil.c, AFil.d), which leaves the core's 30 um margin and the
+gaps around the macros. No fill of any layer is drawn over a macro on
+Activ to Metal4, which the SRAM draws itself. The process monitor's
+keep-out takes no Activ and no Metal1 to Metal3 fill. Metal4, Metal5 and
+TopMetal1 are filled over it as elsewhere. Nothing is drawn on TopMetal2,
+which belongs to the chip, so the block cannot meet TM2.c (25% minimum)
+on its own. The chip's TopMetal2 grid and fill bring it up, and that rule
+stands open in the block's sign-off with this reason.
+
+The fill is placed square by square in 200 um tiles, largest shape first,
+each shape on an origin of its own within its piece of free area. A tile's
+fill depends only on what is drawn in that tile, so the ECO revision's
+fill, drawn afresh on its own GDS, differs from the base's only in the
+tiles around its edits.
+
+Sign-off extracts its parasitics from the database with OpenRCX, which
+reads no fill, so its timing is that of the unfilled layout. The filled
+layout is timed by the project (``make fill-timing``): each revision's
+database is extracted with its fill drawn in as the wires of one grounded
+net, and both modes are timed at the slow, typical and fast corners, one
+corner a session. Real fill floats. Grounded fill gives each net the most
+capacitance that the fill can add, so the filled setup figures are lower
+bounds, and hold is judged both ways, on sign-off's unfilled wires and on
+the grounded fill. The ECO rounds time the base on its filled wires, so
+that the revision closes with its fill in place (section 12).
+
 10 Test
 =======
 
@@ -504,8 +578,12 @@ nets whose pins changed or moved are destroyed while that mode is open,
 and closing it routes those nets alone globally before the detailed
 router routes them. The second round starts from
 the wires extracted after the first and changes nothing where nothing is
-under the margin. The flow's final report and GDS steps write the revision
-into a folder of its own. Each round is signed off at the same limits,
+under the margin. Both rounds time the wires with the base's fill drawn in
+as grounded metal (section 9.6), so that the margin holds with the fill in
+place. For the second round the fill pieces within 1 um of every net that
+the first round rerouted are left out. The flow's final report and GDS
+steps write the revision into a folder of its own, and the revision's own
+fill is then drawn on its GDS. Each round is signed off at the same limits,
 with its caps and its equivalence to the frozen netlist: the revision
 after both rounds by its own configuration, and the first round alone,
 built again into a folder of its own, by

@@ -97,6 +97,7 @@ reason = "snapshot registers, held after the core captures them; read by the con
 
 # The extra rules are left out, as at a release of a block over 10,000 cells.
 # On run 13 four of their six parts found nothing and two had not finished
-# after 60 minutes.
+# after 60 minutes. The density rules run on the filled GDS.
 [decks]
 extra_rules = false
+density     = true
