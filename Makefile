@@ -288,8 +288,9 @@ HANDOFF := build/handoff
 # Views of one revision, each from its own final database: $(1) results
 # folder, $(2) views folder, $(3) clk_core period (ns). The wires are
 # extracted once, as the flow extracts them (typical nominal, slow and fast
-# 12% above and below), then each timing view is written in a session of
-# its own and each mode's constraints with all three corners loaded.
+# 12% above and below), then each corner's late and early timing views are
+# written in a session of their own and each mode's constraints with all
+# three corners loaded.
 define handoff_views
 	mkdir -p $(2)
 	rm -f $(2)/whitchurch_fdc*
@@ -317,12 +318,15 @@ handoff-eco: eco
 # sign-off's timing folder, $(4) clk_core period (ns). Each mode's SDC is
 # read in plain sta with the hand-off netlist, and must give the same port
 # figures as the project's SDC on the final database, without a warning.
-# Then each corner's timing view, and the LEF, are read in a fresh session
-# under tests/cases/handoff_top.v and compared with sign-off's port
-# figures (scripts/handoff_readback.tcl states the tolerances), into
-# $(1)/readback.txt.
+# Then each corner's late and early timing views, and the LEF, are read in
+# a fresh session under tests/cases/handoff_top.v and compared with
+# sign-off's port figures (scripts/handoff_readback.tcl states the
+# tolerances), into $(1)/readback.txt. Last, the check is run on a bad
+# input and must fail: the slow early view with the clock-to-output of
+# cmd_tready 0.5 ns later, near its late one. Its lines are labelled so
+# that its FAIL line is not read as a miss.
 define handoff_readback
-	rm -f $(1)/readback* $(1)/sdc_ports_*
+	rm -rf $(1)/readback* $(1)/sdc_ports_* $(1)/defect
 	for mode in func shift; do \
 	    FDC_HANDOFF_DIR=$(1) FDC_HANDOFF_MODE=$$mode FDC_HANDOFF_SDC=handoff \
 	        sta -no_init -no_splash -exit scripts/handoff_sta.tcl > $(1)/sta_handoff_$$mode.log 2>&1 && \
@@ -345,6 +349,19 @@ define handoff_readback
 	cat $(1)/readback.txt; \
 	grep -h -E '^handoff_readback: (PASS|FAIL)|^Error' $(1)/readback_*.log; \
 	exit $$status
+	@echo "handoff-check bad input: early cmd_tready 0.5 ns later at the slow corner, must fail"
+	@mkdir -p $(1)/defect; \
+	status=0; \
+	FDC_HANDOFF_DIR=$(1) FDC_HANDOFF_CORNER=slow FDC_SIGNOFF_TIMING=$(3) FDC_CORE_PERIOD=$(4) FDC_HANDOFF_DEFECT=cmd_tready \
+	    openroad -no_init -exit -threads $(CORES) scripts/handoff_readback.tcl \
+	    > $(1)/defect/readback_slow.log 2>&1 || status=$$?; \
+	grep -h -E '^handoff_readback: |^Error' $(1)/defect/readback_slow.log | sed 's/^/handoff-check bad input (expected): /'; \
+	if [ $$status -eq 1 ] && grep -q '^handoff_readback: FAIL slow: cmd_tready output_min ' $(1)/defect/readback_slow.log; then \
+	    echo "handoff-check bad input: failed as expected, the check works"; \
+	else \
+	    echo "handoff-check bad input: FAIL, status $$status where 1 on cmd_tready output_min was expected"; \
+	    exit 1; \
+	fi
 endef
 
 # Clock latency of each revision at each corner, on the hand-off wires,

@@ -135,19 +135,22 @@ wires of the nets that those cells touch.
 from the base's final database, and ``make handoff-eco`` writes the ECO
 revision's into ``build/handoff/eco`` from its own, at 7.25 ns. The ECO
 recipe is the base's with the ECO revision's period and results folder.
-Both were run on runs 18, 19 and 20, the base and its ECO revision. Each folder holds
-the files listed in the table below.
+Both were run on runs 18, 19, 20 and 25, the base and its ECO revision,
+and the early timing views of section 5.2 were first written from run
+25's databases.
+Each folder holds the files listed in the table below.
 
-=================================  ===============  ===============================================
-File                               Corner or mode   Written by
-=================================  ===============  ===============================================
-``whitchurch_fdc.gds``             --               copy of the final GDS
-``whitchurch_fdc.lef``             --               ``write_abstract_lef``, mended (5.1)
-``whitchurch_fdc.v``               --               ``write_verilog``, fill and decap cells left out
-``whitchurch_fdc_CORNER.lib``      slow, typ, fast  ``write_timing_model``, a session each (5.2)
-``whitchurch_fdc_CORNER.spef``     slow, typ, fast  ``flow/hooks/extract_corners.tcl``
-``whitchurch_fdc_MODE.sdc``        func, shift      ``write_sdc`` of the project's SDC (5.3)
-=================================  ===============  ===============================================
+=====================================  ===============  ===============================================
+File                                   Corner or mode   Written by
+=====================================  ===============  ===============================================
+``whitchurch_fdc.gds``                 --               copy of the final GDS
+``whitchurch_fdc.lef``                 --               ``write_abstract_lef``, mended (5.1)
+``whitchurch_fdc.v``                   --               ``write_verilog``, fill and decap cells left out
+``whitchurch_fdc_CORNER_late.lib``     slow, typ, fast  ``scripts/handoff.tcl``, a session each (5.2)
+``whitchurch_fdc_CORNER_early.lib``    slow, typ, fast  ``scripts/handoff.tcl``, the same session (5.2)
+``whitchurch_fdc_CORNER.spef``         slow, typ, fast  ``flow/hooks/extract_corners.tcl``
+``whitchurch_fdc_MODE.sdc``            func, shift      ``write_sdc`` of the project's SDC (5.3)
+=====================================  ===============  ===============================================
 
 The corners are sign-off's. Slow is 1.08 V at 125 C with 1.12 times the
 nominal wire capacitance, typical 1.20 V at 25 C, and fast 1.32 V at -40 C
@@ -169,22 +172,76 @@ The metal area of the block's own wire on each port net is not given.
 5.2 Timing views
 ----------------
 
-Each Liberty is written from the functional constraints with propagated
+Each corner has two Liberty views of the block, a late one for max
+(setup) analysis and an early one for min (hold) analysis. The chip's
+timer must read them as a pair, in OpenSTA as ``read_liberty -max`` and
+``read_liberty -min``, elsewhere as a late and an early library set. A
+timer that reads only the late view takes the latest clock-to-output for
+hold too, which is optimistic.
+
+Both views are written from the functional constraints with propagated
 clocks, in a session that holds its corner alone, so that no corner takes
 another's clock-to-output delays. The constraints are read without their
 driving cell, which the tool would otherwise count into every arc, so each
 clock pin is taken with a sharp edge. The clock pins carry the tree's
 latency, 2.01 to 2.64 ns for ``clk_core`` at the slow corner (run 17,
-base).
+base), in nominal clock-tree-path arcs.
 
-Three things are not in the views. They carry no on-chip variation, since
-``write_timing_model`` sets the derates aside, so their setup and hold
-values are nominal and the chip's own derates reach only the
-clock-to-output arcs. Each output has one clock-to-output delay per edge,
-the latest, and ``cmd_tready`` also changes earlier than that, by 0.46 ns
-at the slow corner, 0.30 ns at the typical and 0.20 ns at the fast (run
-20, both revisions), which the chip's hold check on it must allow for. The shift mode is left out, and the scan ports are timed in
-shift with the netlist, the SPEF and ``whitchurch_fdc_shift.sdc``.
+The views carry the block's on-chip variation as sign-off applies it,
+with the specification's derates of 5% early and late on cells and nets.
+The late view holds each output's latest clock-to-output with the clock
+tree and the data path 5% slow, and the early view its earliest with both
+5% fast. The load slope of each table is the output driver's own delay
+and takes the derate of its side. An input's setup value is its data path
+5% slow against the capture clock 5% fast, and its hold value the
+reverse, each with the library's setup or hold time. Both views hold the
+same setup and hold values. The chip must not derate the block's arcs
+again (in OpenSTA, ``set_timing_derate -early 1.0 -cell_delay`` and
+``-late 1.0`` on the block's instance), while its own derates still apply
+to its clock tree up to the block's clock pins.
+
+``write_timing_model`` sets the derates aside while it writes and gives
+each output only its latest clock-to-output, so its file serves as a
+template. ``scripts/handoff.tcl`` times every check and clock-to-output in
+it again with the derates in force and writes the values into both views.
+Liberty has no early table beside a late one in an arc, and OpenSTA keeps
+only one of two like arcs between the same pins, so the two values are
+two files.
+
+Most outputs change earliest and latest through one path, and their two
+views differ by the derates alone. ``cmd_tready`` differs most, since its
+earliest change starts at the second stage of the ``clk_cfg`` reset
+synchronizer and its latest at the third. The table below gives the
+earliest and latest change of the three outputs with the widest spread,
+read back as section 5.4 does (from the clock's edge at the test top's
+clock port, through ``sg13g2_buf_2`` and into 20 fF), against sign-off's figure,
+for run 25's base in ns. The ECO revision's agree within 1 ps.
+
+======  ===============  ==============  ==============  ==============  ==============
+Corner  Port             Earliest, view  Earliest,       Latest, view    Latest,
+                                         sign-off                        sign-off
+======  ===============  ==============  ==============  ==============  ==============
+slow    ``cmd_tready``            2.892           3.023           3.988           4.133
+slow    ``scan_out[0]``           3.689           3.807           4.260           4.390
+slow    ``scan_out[4]``           3.490           3.609           4.007           4.140
+typ     ``cmd_tready``            1.773           1.823           2.453           2.509
+typ     ``scan_out[0]``           2.262           2.325           2.630           2.697
+typ     ``scan_out[4]``           2.122           2.184           2.459           2.529
+fast    ``cmd_tready``            1.163           1.171           1.610           1.619
+fast    ``scan_out[0]``           1.498           1.533           1.712           1.749
+fast    ``scan_out[4]``           1.377           1.407           1.577           1.612
+======  ===============  ==============  ==============  ==============  ==============
+
+Every output figure of the views lies 0.003 to 0.147 ns before
+sign-off's, most at the slow corner, which is the slope of the clock that
+the views take as a sharp edge (section 5.4). The views written before,
+with the latest clock-to-output alone and no derates, gave the earliest
+change of ``cmd_tready`` at the slow corner as 3.504 ns under the chip's
+derates, 0.48 ns after sign-off's, and the late view read alone gives
+3.833 ns, 0.81 ns after it (run 25's base).
+
+The shift mode is left out, and the scan ports are timed in shift with
+the netlist, the SPEF and ``whitchurch_fdc_shift.sdc``.
 
 5.3 Constraints
 ---------------
@@ -208,58 +265,71 @@ tolerance. Each mode's SDC is read in plain ``sta`` with the hand-off
 netlist and SPEF and must give, without a warning, the same worst slacks
 and the same port arrivals and required times as the project's SDC on the
 final database. For run 17's base both give sign-off's worst functional
-slacks, 0.189 ns of setup and 0.034 ns of hold. Each timing view and the LEF are then read in
-a fresh OpenROAD session under ``tests/cases/handoff_top.v``, whose ports
-are the block's, with ``tests/cases/handoff_top.sdc``. The LEF is checked
-against the floorplan of the specification (section 9), and each port's
-figures through the view are compared with those of sign-off's port
-report, into ``readback.txt``.
+slacks, 0.189 ns of setup and 0.034 ns of hold. Each corner's late and
+early timing views and the LEF are then read in a fresh OpenROAD session
+under ``tests/cases/handoff_top.v``, whose ports are the block's, with
+``tests/cases/handoff_top.sdc``. The top applies sign-off's derates to its
+own cells and none to the block, as section 5.2 asks of the chip. The LEF
+is checked against the floorplan of the specification (section 9), and
+each port's figures through the views are compared with those of
+sign-off's port report, into ``readback.txt``.
 
 Each figure counts from the clock's edge at the top's clock port. Setup is
-the latest input arrival that the block captures, hold the earliest input
-change that it tolerates, and the output figures are the latest and
-earliest output change. The table below gives, for each corner and
-figure, the port nearest its tolerance for run 17's base, in ns.
+the latest input arrival that the block captures and hold the earliest
+input change that it tolerates. The output figures are the latest output
+change, through the late view, and the earliest, through the early view.
+The table below gives, for each corner and figure, the port nearest its
+tolerance for run 25's base, in ns.
 
 ======  ==========  =====================  ======  ========  ==========  =========
 Corner  Figure      Port                   View    Sign-off  Difference  Tolerance
 ======  ==========  =====================  ======  ========  ==========  =========
-slow    setup       ``scan_in[6]``         -0.406    -0.287       0.119      0.429
-slow    hold        ``cmd_tvalid``          0.957     1.218       0.261      0.457
-slow    output_max  ``rsp_tdata[13]``       3.069     3.228       0.158      0.200
-slow    output_min  ``cmd_tready``          3.787     3.285      -0.502         --
-typ     setup       ``scan_in[6]``         -0.342    -0.238       0.104      0.349
-typ     hold        ``s2_axis_tdata[10]``   0.659     0.834       0.175      0.399
-typ     output_max  ``scan_out[1]``         2.304     2.375       0.071      0.200
-typ     output_min  ``cmd_tready``          2.313     2.002      -0.310         --
-fast    setup       ``cmd_tdata[29]``       1.044     1.172       0.128      0.340
-fast    hold        ``s2_axis_tdata[10]``   0.485     0.593       0.107      0.338
-fast    output_max  ``scan_out[4]``         1.655     1.693       0.038      0.200
-fast    output_min  ``cmd_tready``          1.510     1.308      -0.202         --
+slow    setup       ``scan_in[7]``         -1.040    -1.029       0.011      0.458
+slow    hold        ``cmd_tdata[31]``       0.679     0.772       0.093      0.440
+slow    output_max  ``rsp_tdata[6]``        3.395     3.542       0.147      0.200
+slow    output_min  ``rsp_tdata[4]``        3.033     3.166       0.133      0.200
+typ     setup       ``scan_in[6]``         -0.281    -0.279       0.002      0.339
+typ     hold        ``scan_in[1]``          0.719     0.828       0.110      0.389
+typ     output_max  ``scan_out[3]``         2.353     2.424       0.071      0.200
+typ     output_min  ``scan_out[3]``         2.052     2.117       0.065      0.200
+fast    setup       ``scan_in[6]``         -0.207    -0.190       0.017      0.290
+fast    hold        ``scan_in[1]``          0.476     0.557       0.081      0.324
+fast    output_max  ``scan_out[3]``         1.538     1.577       0.039      0.200
+fast    output_min  ``scan_out[3]``         1.359     1.395       0.036      0.200
 ======  ==========  =====================  ======  ========  ==========  =========
 
-The difference is sign-off's figure less the view's. It has two known
-causes. The views have no derates, and they take the clock pins with a
-sharp edge, while sign-off drives them through ``sg13g2_buf_2``, whose
-slope adds up to 0.16 ns of latency at the slow corner (run 17, base). The
-latest output change must therefore agree within 0.20 ns either way. An
-input's path through the block is at most its clock's latency L plus its
-figure, so an input may be looser in the view by 0.20 ns plus 5% of twice
-L and its figure. Sign-off's report keeps only the worst path into each
-endpoint, so an input's figure there can come from a shorter path than
-the port's worst, and an input may be stricter in the view by any amount.
-For run 17's base, 31 or 32 setup figures at each corner are stricter in
-the view, those of the command data by up to 3.2 ns at the slow corner. The
-earliest output change is listed and not judged.
+The difference is sign-off's figure less the view's. The views take the
+clock pins with a sharp edge, while sign-off drives them through
+``sg13g2_buf_2``, whose slope adds up to 0.16 ns of latency at the slow
+corner (run 17, base). The latest and the earliest output change must
+therefore each agree within 0.20 ns either way. An input's path through
+the block is at most its clock's latency L plus its figure, and an input
+may be looser in the view by 0.20 ns plus 5% of twice L and its figure, a
+margin kept from the views that had no derates. Sign-off's report keeps
+only the worst path into each endpoint, so an input's figure there can
+come from a shorter path than the port's worst, and an input may be
+stricter in the view by any amount. For run 25's base, 31 or 32 setup
+figures at each corner are stricter in the view, those of the command
+data by up to 4.0 ns at the slow corner.
 
 The views of run 18's base and of its ECO revision, each against its own
 sign-off, both read back within these tolerances at every corner, and so
 did those of run 19 and of run 20, the release build (nearest, in both
 revisions, ``rsp_tdata[6]`` at the slow corner, 0.170 ns against
-0.200 ns). Run 18's figure nearest its tolerance was the latest output
-change of ``rsp_tdata[0]`` at the slow corner, 0.168 ns against 0.200 ns, and the
-earliest change of ``cmd_tready`` came 0.43 ns before its view's at the
-slow corner.
+0.200 ns). Until run 25 the views had no derates and no early view, and
+the earliest output change was listed and not judged. It came up to
+0.48 ns before the view's for ``cmd_tready`` at the slow corner (0.43 ns
+in run 18). Run 25's views with derates and early views read back within
+the tolerances above at every corner in both revisions, the earliest
+output change included. The input figures moved toward sign-off's: at
+the slow corner the setup figure nearest its tolerance differs by
+0.011 ns, where the views without derates differed by 0.257 ns, and the
+hold figure by 0.093 ns, where they differed by 0.234 ns.
+
+The check is seen to fail on a bad input at the end of each run: the
+slow corner's early view with the clock-to-output of ``cmd_tready``
+moved 0.5 ns later, near its late view, fails on that port's earliest
+change by -0.369 ns against 0.200 ns (run 25, both revisions).
 
 Some figures were not compared. About a third of the inputs start no
 endpoint's worst path in sign-off's report and so have no sign-off figure
@@ -268,6 +338,7 @@ endpoint's worst path in sign-off's report and so have no sign-off figure
 The resets, which only a ``set_max_delay`` bound constrains, have a setup
 arc in the views but no port delay, and ``scan_en`` and ``scan_mode``,
 which case analysis holds, have no arcs. Neither was compared, nor were
-the clock pins' latency arcs, the pin capacitances or the shift mode. The
+the clock pins' latency arcs, the load slope of the clock-to-output
+tables beyond the top's 20 fF, the pin capacitances or the shift mode. The
 GDS is a copy of the final one and was not read back, and the netlist and
 SPEF were read only by the SDC's check.

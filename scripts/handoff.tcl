@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.tcl : timing view of one corner, netlist and abstract
+# handoff.tcl : timing views of one corner, netlist and abstract
 # ==============================================================================
 
 # usage: openroad -no_init -exit handoff.tcl
@@ -9,8 +9,9 @@
 #   FDC_CORE_PERIOD     7.25 for the ECO revision; the base's 7.5 without it
 #
 # Each corner runs in a session of its own, since with several corners
-# loaded one corner's view gets another's clock-to-output delays. The
-# typical session also writes the netlist and the LEF.
+# loaded one corner's view gets another's clock-to-output delays. It
+# writes whitchurch_fdc_CORNER_late.lib and whitchurch_fdc_CORNER_early.lib.
+# The typical session also writes the netlist and the LEF.
 
 set corner   $::env(FDC_HANDOFF_CORNER)
 set out      [file normalize $::env(FDC_HANDOFF_DIR)]
@@ -37,7 +38,7 @@ read_db $::env(FDC_HANDOFF_ODB)
 read_spef $out/whitchurch_fdc_$corner.spef
 
 # ------------------------------------------------------------------------------
-# Timing view
+# Timing views
 # ------------------------------------------------------------------------------
 
 # The functional constraints are read without their driving cell, which
@@ -46,13 +47,202 @@ read_spef $out/whitchurch_fdc_$corner.spef
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
 
+# The input delays are left out too, since an input delay with a reference
+# pin cannot be unset, and each input is given a delay of zero from its
+# clock below.
+rename set_input_delay set_input_delay_zero
+proc set_input_delay {args} {}
+
+# Cell derates as the constraints set them, for the load slope of each
+# output's driver below. Only global early and late factors are expected.
+rename set_timing_derate set_timing_derate_sdc
+proc set_timing_derate {args} {
+    set side   [string trimleft [lsearch -inline -regexp $args {^-(early|late)$}] -]
+    set values [lsearch -all -inline -not -regexp $args {^-[a-z]}]
+    if {[llength $values] != 1 || [lsearch -regexp $args {^-(clock|data|rise|fall)$}] >= 0} {
+        error "handoff: set_timing_derate $args is not a global factor"
+    }
+    if {"-cell_delay" in $args} {
+        set ::cell_derate($side) [lindex $values 0]
+    }
+    set_timing_derate_sdc {*}$args
+}
+
 set ::clock_tree_built 1
 cd $root
 source constraints/func.sdc
 read_spef $out/whitchurch_fdc_$corner.spef
 
-write_timing_model -library_name whitchurch_fdc_$corner -cell_name whitchurch_fdc \
-    $out/whitchurch_fdc_$corner.lib
+# write_timing_model sets the derates aside and writes the latest
+# clock-to-output alone. Its file serves as a template: every check and
+# clock-to-output value in it is timed again below with the derates in
+# force, as sign-off times them, and written into a late view for max
+# analysis and an early view for min analysis (read_liberty -max and -min).
+# A Liberty arc has no early table, and OpenSTA keeps only one of two like
+# arcs between the same pins, so the pair is two files.
+set template $out/whitchurch_fdc_${corner}_template.lib
+write_timing_model -library_name whitchurch_fdc_$corner -cell_name whitchurch_fdc $template
+
+# Arcs of the template: pin, related pin and type
+set arcs {}
+set lib [open $template r]
+while {[gets $lib line] >= 0} {
+    regexp {^\s+pin\("(.+)"\)} $line -> pin
+    if {[regexp {^\s+timing\(\)} $line]} {
+        set related ""
+    }
+    regexp {^\s+related_pin : "(.+)";} $line -> related
+    if {[regexp {^\s+timing_type : (\S+);} $line -> type]} {
+        switch -glob -- $type {
+            setup_* - hold_* - *_edge {
+                lappend arcs [list $pin $related $type]
+            }
+            min_clock_tree_path - max_clock_tree_path {}
+            default {
+                error "handoff: $pin has a $type arc, which the views do not time"
+            }
+        }
+    }
+}
+close $lib
+
+proc ns {seconds} {
+    sta::time_sta_ui $seconds
+}
+
+proc edge_of {type} {
+    expr {[string match *_rising $type] || $type eq "rising_edge" ? "rise" : "fall"}
+}
+
+# Latest or earliest arrival at an output from one clock edge
+proc output_arrival {port clock type rf direction} {
+    set ends [find_timing_paths -[edge_of $type]_from [get_clocks $clock] -${rf}_to [get_ports $port] \
+        -path_delay $direction]
+    if {[llength $ends] != 1} {
+        error "handoff: no $direction path from $clock to $port"
+    }
+    set edge_time [ns [lindex [sta::Clock_waveform [get_clocks $clock]] [expr {[edge_of $type] eq "rise" ? 0 : 1}]]]
+    expr {[ns [sta::PathEnd_data_arrival_time [lindex $ends 0]]] - $edge_time}
+}
+
+# Clock-to-output at each output's own load, the chip's load removed as
+# write_timing_model removes it. A load set after the SPEF is timed wrongly
+# until the SPEF is read again.
+set_load 0 [all_outputs]
+read_spef $out/whitchurch_fdc_$corner.spef
+
+set figures [dict create]
+foreach arc $arcs {
+    lassign $arc pin related type
+    if {[string match *_edge $type]} {
+        foreach rf {rise fall} {
+            dict set figures $arc $rf late  [output_arrival $pin $related $type $rf max]
+            dict set figures $arc $rf early [output_arrival $pin $related $type $rf min]
+        }
+    }
+}
+
+# Input checks, each the largest over the input's endpoints, as
+# write_timing_model takes it: setup is data less capture clock latency
+# plus the library setup time, hold is capture clock latency less data
+# plus the hold time. The derates make the data late and the clock early
+# for setup, and the reverse for hold.
+set checked {}
+foreach arc $arcs {
+    lassign $arc pin related type
+    if {![string match *_edge $type] && [list $pin $related] ni $checked} {
+        lappend checked [list $pin $related]
+        set_input_delay_zero 0.0 -clock $related -add_delay [get_ports $pin]
+    }
+}
+
+set end_limit 20000
+foreach pin [lsort -unique [lmap entry $checked {lindex $entry 0}]] {
+    foreach rf {rise fall} {
+        set ends [find_timing_paths -${rf}_from [get_ports $pin] -path_delay min_max \
+            -group_path_count $end_limit -endpoint_path_count 1]
+        if {[llength $ends] >= $end_limit} {
+            error "handoff: $pin reaches $end_limit endpoints or more"
+        }
+        foreach end $ends {
+            set clock_edge [sta::PathEnd_target_clk_edge $end]
+            if {$clock_edge eq "NULL" || [sta::PathEnd_is_output_delay $end]} {
+                continue
+            }
+            set clock [get_name [sta::ClockEdge_clock $clock_edge]]
+            set edge [expr {[sta::ClockEdge_transition $clock_edge] eq "^" ? "rising" : "falling"}]
+            set arrival [ns [sta::PathEnd_data_arrival_time $end]]
+            set latency [ns [sta::PathEnd_target_clk_delay $end]]
+            set margin  [ns [sta::PathEnd_margin $end]]
+            if {[sta::PathEnd_min_max $end] eq "max"} {
+                set key [list $pin $clock setup_$edge]
+                set value [expr {$arrival - $latency + $margin}]
+            } else {
+                set key [list $pin $clock hold_$edge]
+                set value [expr {$latency - $arrival + $margin}]
+            }
+            if {![dict exists $figures $key $rf] || $value > [dict get $figures $key $rf]} {
+                dict set figures $key $rf $value
+            }
+        }
+    }
+}
+
+# Nominal latest clock-to-output, which the template's tables hold at the
+# output's own load
+unset_timing_derate
+foreach arc $arcs {
+    lassign $arc pin related type
+    if {[string match *_edge $type]} {
+        foreach rf {rise fall} {
+            dict set figures $arc $rf nominal [output_arrival $pin $related $type $rf max]
+        }
+    }
+}
+
+# Both views from the template. Each clock-to-output table keeps its load
+# slope, which is the output driver's own delay and so takes the cell
+# derate of its side.
+proc view_values {arrival nominal derate text} {
+    set values {}
+    foreach value [split $text ,] {
+        lappend values [format %.5f [expr {$arrival + $derate * ($value - $nominal)}]]
+    }
+    join $values ,
+}
+
+foreach side {late early} {
+    set lib [open $template r]
+    set view [open $out/whitchurch_fdc_${corner}_$side.lib w]
+    set written 0
+    while {[gets $lib line] >= 0} {
+        regsub {^library \((\S+)\)} $line "library (\\1_$side)" line
+        regexp {^\s+pin\("(.+)"\)} $line -> pin
+        if {[regexp {^\s+timing\(\)} $line]} {
+            set related ""
+        }
+        regexp {^\s+related_pin : "(.+)";} $line -> related
+        regexp {^\s+timing_type : (\S+);} $line -> type
+        regexp {^\s+(\w+)\(\S*\) \{} $line -> table
+        if {[regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head text tail]} {
+            set key [list $pin $related $type]
+            if {[regexp {^(setup|hold)_} $type] && [regexp {^(rise|fall)_constraint$} $table -> rf]} {
+                set line $head[format %.5f [dict get $figures $key $rf]]$tail
+                incr written
+            } elseif {[string match *_edge $type] && [regexp {^cell_(rise|fall)$} $table -> rf]} {
+                set values [view_values [dict get $figures $key $rf $side] [dict get $figures $key $rf nominal] \
+                    $::cell_derate($side) $text]
+                set line $head$values$tail
+                incr written
+            }
+        }
+        puts $view $line
+    }
+    close $lib
+    close $view
+    puts "handoff: $side view, $written tables from [llength $arcs] arcs"
+}
+file delete $template
 
 if {$corner ne "typ"} {
     exit

@@ -8,11 +8,14 @@
 #   FDC_SIGNOFF_TIMING  sign-off's timing folder, whose func/CORNER/ holds
 #                       effective.sdc and sta.tsv
 #   FDC_CORE_PERIOD     7.25 for the ECO revision; the base's 7.5 without it
+#   FDC_HANDOFF_DEFECT  optional: an output whose early clock-to-output is
+#                       read 0.5 ns later than its view has it, a bad input
+#                       on which the check must fail
 #
 # Writes readback_CORNER.tsv, one row for each port figure, and
-# readback_CORNER.txt, the worst row of each figure, into the views folder,
-# and exits with status 1 on any failure. The typical session also checks
-# the LEF.
+# readback_CORNER.txt, the worst row of each figure, into the views folder
+# (its defect/ folder for a bad input), and exits with status 1 on any
+# failure. The typical session also checks the LEF.
 
 set views    [file normalize $::env(FDC_HANDOFF_DIR)]
 set corner   $::env(FDC_HANDOFF_CORNER)
@@ -22,6 +25,40 @@ set failures {}
 
 set pvts [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set signoff [file normalize $::env(FDC_SIGNOFF_TIMING)]/func/[dict get $pvts $corner]
+set early   $views/whitchurch_fdc_${corner}_early.lib
+set report  $views
+
+# Bad input: the early view with one output's clock-to-output tables moved
+# 0.5 ns later. Status 2 if the output is not in the view, so that the
+# bad-input run cannot pass on a wrong defect.
+if {[info exists ::env(FDC_HANDOFF_DEFECT)]} {
+    set defect $::env(FDC_HANDOFF_DEFECT)
+    set report $views/defect
+    file mkdir $report
+    set lib [open $early r]
+    set early $report/whitchurch_fdc_${corner}_early.lib
+    set edited [open $early w]
+    set pin ""
+    set table ""
+    set moved 0
+    while {[gets $lib line] >= 0} {
+        regexp {^\s+pin\("(.+)"\)} $line -> pin
+        regexp {^\s+(\w+)\(\S*\) \{} $line -> table
+        if {$pin eq $defect && $table in {cell_rise cell_fall}
+                && [regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head text tail]} {
+            set line $head[join [lmap value [split $text ,] {format %.5f [expr {$value + 0.5}]}] ,]$tail
+            incr moved
+        }
+        puts $edited $line
+    }
+    close $lib
+    close $edited
+    if {!$moved} {
+        puts "Error: $defect has no clock-to-output table in the early view"
+        exit 2
+    }
+    puts "handoff_readback: bad input, $defect early clock-to-output 0.5 ns later in $moved tables"
+}
 
 # ------------------------------------------------------------------------------
 # Views under the test top
@@ -31,7 +68,8 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $views/whitchurch_fdc.lef
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $pvts $corner].lib
-read_liberty $views/whitchurch_fdc_$corner.lib
+read_liberty -max $views/whitchurch_fdc_${corner}_late.lib
+read_liberty -min $early
 read_verilog $root/tests/cases/handoff_top.v
 link_design handoff_top
 read_sdc $root/tests/cases/handoff_top.sdc
@@ -307,11 +345,11 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # Comparison
 # ------------------------------------------------------------------------------
 
-# Tolerances (ns). The view takes the clock pins with a sharp edge and
-# has no derates. Sign-off's sg13g2_buf_2 slope adds up to 0.16 ns of
-# latency at the slow corner (run 17, base), and its 5% derates move an
-# input by at most 5% of the path through the block, which is under twice
-# the clock's arrival L plus the figure.
+# Tolerances (ns). The view takes the clock pins with a sharp edge, where
+# sign-off's sg13g2_buf_2 slope adds up to 0.16 ns of latency at the slow
+# corner (run 17, base). An input also keeps the 5% margin that it had
+# while the views had no derates, 5% of the path through the block, which
+# is under twice the clock's arrival L plus the figure.
 set slope_tolerance 0.20
 proc input_tolerance {latency figure} {
     expr {$::slope_tolerance + 0.05 * (2 * $latency + abs($figure))}
@@ -319,10 +357,11 @@ proc input_tolerance {latency figure} {
 
 # Sign-off's report holds each endpoint's worst path only, so an input may
 # be stricter in the view by any amount, but not looser than its
-# tolerance. The view has only the latest clock-to-output, so the earliest
-# is listed and not judged.
+# tolerance. Both output figures must agree within the slope tolerance
+# either way: the latest through the late view, the earliest through the
+# early view.
 # Verdict of each figure
-set table [open $views/readback_$corner.tsv w]
+set table [open $report/readback_$corner.tsv w]
 puts $table [join {port clock figure view signoff difference tolerance verdict} \t]
 set worst [dict create]
 set counts [dict create]
@@ -345,14 +384,10 @@ foreach row $rows {
                 set excess [expr {$difference - $tolerance}]
                 set verdict [expr {$difference > $tolerance ? "fail" : $difference < -$tolerance ? "stricter in the view" : "pass"}]
             }
-            output_max {
+            output_max - output_min {
                 set tolerance $slope_tolerance
                 set excess [expr {abs($difference) - $tolerance}]
                 set verdict [expr {abs($difference) > $tolerance ? "fail" : "pass"}]
-            }
-            output_min {
-                set excess [expr {abs($difference)}]
-                set verdict "not judged"
             }
         }
         if {$verdict eq "fail"} {
@@ -369,20 +404,24 @@ foreach row $rows {
 close $table
 
 # Worst row of each figure
-set summary [open $views/readback_$corner.txt w]
+set summary [open $report/readback_$corner.txt w]
 if {$corner eq "slow"} {
     # Heading
     puts $summary "Hand-off views of $views read back under tests/cases/handoff_top.v,"
     puts $summary "against sign-off's port figures in [file dirname [file dirname $signoff]] (func mode)."
+    if {[info exists defect]} {
+        puts $summary "Bad input: the early clock-to-output of $defect read 0.5 ns later than its view."
+    }
     puts $summary ""
     puts $summary "Times in ns from the clock's edge at the top's clock port. setup: latest input"
     puts $summary "arrival that the block captures. hold: earliest input change that it holds."
     puts $summary "output_max and output_min: latest and earliest output change."
-    puts $summary "Difference: sign-off less view. Tolerance: 0.20 either way for output_max;"
-    puts $summary "for inputs 0.20 + 0.05 x (2L + |view|), L the clock's arrival at sign-off's"
-    puts $summary "reference register, where the view is looser only. output_min is listed and"
-    puts $summary "not judged. Each row names the port nearest its tolerance; the last column"
-    puts $summary "counts the ports."
+    puts $summary "output_max and setup through the late view, output_min and hold through the"
+    puts $summary "early view. Difference: sign-off less view. Tolerance: 0.20 either way for"
+    puts $summary "output_max and output_min; for inputs 0.20 + 0.05 x (2L + |view|), L the"
+    puts $summary "clock's arrival at sign-off's reference register, where the view is looser"
+    puts $summary "only. Each row names the port nearest its tolerance; the last column counts"
+    puts $summary "the ports."
     puts $summary ""
     puts $summary [format "%-6s %-11s %-18s %7s %9s %11s %10s   %s" corner figure port view sign-off difference tolerance ports]
 }

@@ -18,11 +18,14 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg  -period 20.0         [get_ports clk_cfg]
 set_propagated_clock [all_clocks]
 
-# On-chip variation, as the block's sign-off applies it
+# On-chip variation, as the block's sign-off applies it. The block's views
+# already carry the block's own, so its arcs are not derated again.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
+set_timing_derate -early 1.0  -cell_delay [get_cells u_fdc]
+set_timing_derate -late  1.0  -cell_delay [get_cells u_fdc]
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

@@ -289,10 +289,12 @@ items are those of the table below, rebuilt from the release commit.
   section 6).
 - The bench is at sign-off's limit of 12 runs, so the `livereset` run took
   the place of the second seed of `resets`.
-- The hand-off Liberty carries no on-chip variation and only the latest
-  clock-to-output; `cmd_tready` can change 0.46 ns earlier at the slow
-  corner than its view says (run 20, both revisions; 0.48 ns on run 24's
-  base; integration notes section 5.2).
+- The hand-off timing views are a late and an early Liberty at each
+  corner with sign-off's 5% derates inside, so the chip's timer must read
+  both (`read_liberty -max` and `-min`) and must not derate the block's
+  arcs again (integration notes section 5.2). A timer that reads the late
+  view alone takes the earliest change of `cmd_tready` 0.81 ns later than
+  sign-off's at the slow corner (run 25's base).
 - The SDC does not limit clock-path slew, so no own clock-slew measurement
   is made; sign-off's clock check reads the slew at the typical corner.
 - The design is one flat level, so flat timing across a hierarchy does not
@@ -330,7 +332,7 @@ run`, and then `make signoff-eco-round1`, which builds and signs off the
 first ECO round alone, about 30 minutes more). `SIGNOFF_ARGS=--record`
 passes `--record` to every sign-off run. Its
 failures are the next work. `make handoff` writes the base's hand-off views
-(GDS, LEF, Liberty and SPEF for each corner, netlist, an SDC for each mode)
+(GDS, LEF, late and early Liberty and SPEF for each corner, netlist, an SDC for each mode)
 to `build/handoff/base`, and `make handoff-eco` those of the ECO revision
 to `build/handoff/eco`; `make handoff-check` and `make handoff-check-eco`
 read them back against sign-off's port timing (integration notes, section
