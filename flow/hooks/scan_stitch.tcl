@@ -119,7 +119,7 @@ foreach domain {clk_core clk_cfg} {
         # Last flop to the scan output port through a buffer
         set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         foreach iterm [$port_net getITerms] {
-            lappend tie_cells [$iterm getInst]
+            lappend tie_cells [[$iterm getInst] getName]
             $iterm disconnect
         }
         set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] scan_out_buffer_$chain]
@@ -133,8 +133,11 @@ foreach domain {clk_core clk_cfg} {
     }
 }
 
-# Tie cells that only fed the scan outputs
-foreach inst [lsort -unique $tie_cells] {
+# Tie cells that only fed the scan outputs, removed in name order. Sorted
+# handles follow heap addresses, which shift with the clone's path, and the
+# order of removal sets the ids that the resizer's new buffers reuse.
+foreach name [lsort -unique $tie_cells] {
+    set inst [$block findInst $name]
     set used 0
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
