@@ -40,6 +40,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA            = 0
 export REMOVE_ABC_BUFFERS  = 1
 export VERILOG_TOP_PARAMS ?= FRAC_BITS 6
+# Source attributes carry the clone's path into the netlist, so they are
+# dropped before synthesis; the database never held them.
+export SYNTH_REPEATABLE_BUILD = 1
 
 # ------------------------------------------------------------------------------
 # Floorplan
