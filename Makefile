@@ -43,7 +43,8 @@ FINAL        ?= $(RESULTS)
 CHECKS_OUT   ?= build/checks/base
 
 .PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps signoff-eco eco-round1 signoff-eco-round1 early check-floorplan picture ci clean \
-        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed decap-cap
+        check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed decap-cap \
+        droop
 
 all: place check-floorplan early
 
@@ -101,7 +102,7 @@ grt: cts
 	$(STAGE) grt cts "" "$(RESULTS)/5_1_*" $(BACKEND) do-grt
 
 route: grt
-	$(STAGE) route grt "flow/hooks/decap.tcl" "$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*" $(BACKEND) \
+	$(STAGE) route grt "flow/hooks/decap.tcl flow/hooks/droop_tiles.tcl" "$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*" $(BACKEND) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The finish stage repairs slew, load and timing on the extracted wires of
@@ -278,6 +279,20 @@ decap-cap:
 	    'osdi $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/osdi/psp103.osdi' > build/decap/.spiceinit
 	cd build/decap && ngspice -b $(CURDIR)/scripts/decap_cap.sp > decap_cap.log 2>&1
 	grep -E '^(0|i\(v)' build/decap/decap_cap.log
+
+# Estimated supply droop at a clock edge in each 40 um tile of the final
+# base, on wires extracted at the typical corner, into
+# build/droop/droop_tiles.csv. The script fails where a tile's figures
+# cannot be read.
+droop: close
+	mkdir -p build/droop
+	FDC_EXTRACT_ODB=$(RESULTS)/6_final.odb FDC_EXTRACT_STEM=build/droop/whitchurch_fdc \
+	    $(EXTRACT) > build/droop/extract.log
+	FDC_DROOP_ODB=$(RESULTS)/6_final.odb FDC_DROOP_SPEF=build/droop/whitchurch_fdc_nominal.spef \
+	FDC_DROOP_CSV=build/droop/droop_tiles.csv \
+	    openroad -no_init -exit -threads 1 scripts/droop_estimate.tcl > build/droop/droop.log || \
+	    { grep '^droop' build/droop/droop.log; exit 1; }
+	sed -n '/^droop: clock nets/,$$p' build/droop/droop.log
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -366,7 +366,14 @@ Cell                Size (um)    Capacitance  Leakage at 1.2 V
 
 The cells are placed after global routing and before detailed routing
 (``flow/hooks/decap.tcl``). Every gap is offered to them, and those nearest
-a clock buffer or clock gate are kept until they hold 1.2 nF. No 10 um
+a clock buffer or clock gate are kept until they hold 1.2 nF. Each 40 um
+tile whose estimated droop at a clock edge is then still over 10% takes
+further cells in its own gaps, and where those run out, in its eight
+neighbours until the 3 x 3 tiles around it meet 10%. The estimate divides
+the tile's clock charge in one cycle (clock wires and pins, the clock
+cells' and the registers' clock-pin internal energy by typical Liberty)
+by its decap capacitance plus half the capacitance of its idle nets, and
+``make droop`` gives the same figure on a routed database. No 10 um
 square gives more than 60% of its free sites to decap cells, so the repair
 after routing and the ECO rounds keep room in every neighbourhood. The
 kept cells are fixed, and the later stages remove and refill only the plain

@@ -223,10 +223,12 @@ items are those of the table below, rebuilt from the release commit.
   R12). They were not run on run 25's GDS files, which carry the decap
   cells.
 - The decap cells hold 1.2 nF, sized to the clock network's own charge
-  of 0.14 nC a cycle at 10% droop. The registers' clock pins draw about
-  0.125 nC more, which decap cells alone would hold only to 18%. The grid
-  and the idle logic's capacitance share it, and no check measures the
-  droop (design review, DR-22). Decap cells were placed and checked only
+  of 0.14 nC a cycle at 10% droop. `make droop` estimates the droop in
+  each 40 um tile: on run 25's base 999 of 1,651 tiles are over 10%, and
+  14.5% over the whole block (design review, DR-22). The decap hook now
+  adds cells to such tiles, 0.617 nF more on run 25's global routes, but
+  that layout was neither routed nor signed off (record "Droop estimate
+  and decap by tile"). Decap cells were placed and checked only
   on run 25, and the kit's extra DRC rules were not run on its GDS. On
   that base the first ECO round alone kept +0.072 ns after routing,
   against +0.147 ns before it, and the loss was not traced (record R13).
@@ -337,7 +339,8 @@ read them back against sign-off's port timing (integration notes, section
 5), and `make clock-latency` and `make clock-latency-eco` write each
 revision's clock latency at every corner on the hand-off wires
 (integration notes, section 2). `make decap-cap` measures the decap
-cells' capacitance with ngspice. `scripts/power_breakdown.py` splits a
+cells' capacitance with ngspice, and `make droop` estimates the supply
+droop at a clock edge in each 40 um tile of the final base. `scripts/power_breakdown.py` splits a
 sign-off power run's `power/instances.tsv` by group and by unit. `make formal` runs the SBY proofs, each with a check task that must
 fail on a bad input. `make checks-fail` shows each own check failing on a
 defect made for it. Flow stages rerun only when the content of their
@@ -355,7 +358,7 @@ inputs changes; set `CORES` to pin the thread count (default 8), and
 | `formal/` | SBY proofs |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | flow settings and the Tcl hooks |
-| `scripts/` | stage runner, floorplan, keep-out, TopMetal2, scan-flush, four-state and ECO caps checks, timing and clock-latency reports, feed points, hand-off views and their read-back, layout picture, decap capacitance deck |
+| `scripts/` | stage runner, floorplan, keep-out, TopMetal2, scan-flush, four-state and ECO caps checks, timing and clock-latency reports, feed points, hand-off views and their read-back, layout picture, decap capacitance deck, droop estimate |
 | `signoff/` | sign-off configurations of both revisions and their shared part, locked limits, IR feed points (generated), pending list |
 | `designs/` | the ECO revision's design description (7.25 ns clock) |
 | `doc/` | specification, interface, integration notes, design review |
