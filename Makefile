@@ -405,6 +405,9 @@ define handoff_views
 	        openroad -no_init -exit -threads $(CORES) scripts/handoff_sdc.tcl > $(2)/sdc_$$mode.log || exit 1; \
 	done
 	cp $(1)/6_filled.gds $(2)/whitchurch_fdc.gds
+	cp $(1)/6_2_filled_slow.spef $(2)/whitchurch_fdc_filled_slow.spef
+	cp $(1)/6_2_filled_nominal.spef $(2)/whitchurch_fdc_filled_typ.spef
+	cp $(1)/6_2_filled_fast.spef $(2)/whitchurch_fdc_filled_fast.spef
 endef
 
 # One folder for each revision: base (7.5 ns) and eco (7.25 ns)

@@ -12,7 +12,8 @@ cases worked through it: ordinary operation, limits, errors and mode changes,
 and the area, timing and floorplan budgets. A second reading of the plan
 added rows DR-15 to DR-17, and the clock tree of release 1.1 was reviewed
 from the specification alone (DR-18 to DR-21), as were the decap cells of
-section 9.4 (DR-22 to DR-27). Each row below gives the
+section 9.4 (DR-22 to DR-27) and the density fill of section 9.6 (DR-28 to
+DR-34). Each row below gives the
 failing case, its severity, the fix now in the specification, and the bench run, proof or flow
 run that covers it. Bench runs are named by their plusargs.
 
@@ -88,11 +89,13 @@ DR-21   minor     The new tree moves the insertion delay (placed         The int
                   estimate 2.58 to 3.27 ns against 2.79 to 3.38 ns at    latency from each clock to the registers and the
                   slow), so a chip tree balanced to release 1.0's        SRAM clock pins, earliest and latest, at every
                   figure captures about 0.16 ns early.                   corner.
-DR-22   serious   The decap budget counts the tree's 0.14 nC a cycle     Not changed in this revision. Decap cells alone at  ``check-routed`` (decap, at least
-                  but not the registers' own clock-pin charge, which     10% for both charges need 2.2 nF, 42% of the free   1.2 nF) on both revisions
-                  Liberty puts at about 17.6 fC a flop (0.125 nC for     area. The grid and the idle logic's own
-                  7,083 core flops). By the same model 1.2 nF then       capacitance share the registers' charge, which no
-                  droops 18%, not 10%.                                   check measures. Listed as open.
+DR-22   serious   The decap budget counts the tree's 0.14 nC a cycle     The decap hook adds cells to every tile over 10%    ``make droop`` (an estimate), R18,
+                  but not the registers' clock-pin charge. On run 25's   on its placement estimate, in its own gaps and      routed trial run 28
+                  base ``make droop`` estimates 0.337 nC a cycle (every  then its neighbours', within the 60% limit of each
+                  clock gate enabled) against 1.200 nF of decap and      square: 19,011 cells (0.617 nF) on run 25's global
+                  0.732 nF of idle logic, a droop of 14.5% over the      routes, leaving 774 tiles over 10% and 11.0% over
+                  block, with 999 of 1,651 tiles of 40 um over 10%.      the block, since the worst tiles have no gaps.
+                                                                         Open.
 DR-23   serious   The decap cells are of class CORE SPACER, and          The stages after routing delete the plain fill by   ``check-routed`` (decap count and
                   ``remove_fillers`` deletes every such instance that    its cells' names (``remove_fill_cells``) and never  fixed status) on both revisions, run
                   is not LOCKED: three FIRM, PLACED and LOCKED decaps    call ``remove_fillers``.                            25
@@ -110,4 +113,34 @@ DR-26   minor     Counting the decap area in the ECO's area cap would    Both th
 DR-27   minor     Decap cells near an SRAM clock buffer may fill the 40  Not changed. The channel blockage is soft and       count of decap cells in the
                   um channels that section 9.2 keeps for repair          binds global placement only. Decap cells add no     channels, record R13
                   buffers.                                               routing, and at most 60% of any square is taken.
+DR-28   serious   The block draws nothing on TopMetal2, so the kit's     TopMetal2 belongs to the chip, whose grid and fill  sign-off ``drc`` with density rules,
+                  TM2.c (25% global minimum) reads 0% on its own GDS     cover the block. TM2.c stands in the pending list   run 26
+                  and sign-off cannot pass with the density rules on.    with its figure and this reason, and both
+                                                                         revisions read SIGNOFF OPEN on it alone.
+DR-29   serious   Fill placed tile by tile up to each tile's edge lets   The free area is found over the whole die first,    sign-off ``drc`` on the filled GDS,
+                  pieces of two tiles touch and merge, breaking          each tile is filled half a fill space short of its  run 26
+                  MnFil.a2 (5 um) and TM1Fil.a1 (10 um). Off-grid        edges, and the fill is worked out on the 5 nm
+                  origins break the 5 nm grid.                           grid. A trial without these gave 13 MnFil.a2, 725
+                                                                         TM1Fil.a1 and 488,032 off-grid markers.
+DR-30   serious   Sign-off extracts the database, which holds no fill,   The ECO rounds time the base on wires extracted     ``make fill-timing`` on both
+                  so no sign-off figure and no ECO round would see the   with its fill, and ``make fill-timing`` times both  revisions
+                  fill's capacitance.                                    modes at every corner on each revision's filled
+                                                                         wires and fails ``make signoff`` on a negative
+                                                                         slack.
+DR-31   serious   The keep-away bands beside about 5,000 nets take fill  The planned totals are replaced by the measured     density figures of ``make fill``,
+                  from Metal2 and Metal3, whose margin over 35% is       ones, keep-away included, and Metal2 and Metal3     run 26
+                  about 2 points.                                        take bars in narrow gaps.
+DR-32   serious   Activ and Metal1 to Metal3 stay empty over the keep-   The integration notes say that the chip fills the   integration notes, section 1
+                  out (17.7% of the 800 um window at the corner), and    keep-out around its monitor on Activ and Metal1 to
+                  the notes told the chip that it need fill nothing      Metal3. The LEF already blocks Metal1 to Metal5
+                  over the block.                                        and TopMetal1 between the straps over the whole
+                                                                         outline.
+DR-33   minor     The specification gives run 13's die (2,523.36 x       Section 9.1 gives the frozen outline's figures.     ``check-floorplan``
+                  1,682.10 um) as the frozen outline, where the frozen
+                  database and the density deck use 2,525.76 x 1,685.88
+                  um.
+DR-34   minor     Activ fill fits only in the core's margin and the      Listed. The decap cells of the tile rule (section   density figures of ``make fill``,
+                  gaps at the macros, which gives about 36.3% at most    9.4) add Activ inside the rows if the margin falls  run 26
+                  against a 35% minimum.                                 short.
+
 ======  ========  =====================================================  ==================================================  ====================================

@@ -22,31 +22,38 @@ The square at the block's north-east corner, one fifth of its height on a
 side, is kept free of cells and of Metal1 to Metal3 for the chip's process
 monitor. The chip routes nothing on Metal1 to Metal3 there either.
 
-The block contains no metal or active fill. On run 19's GDS the kit's
-density rules read the global densities in the table below, so the chip's
-fill step must fill the block's area outside the keep-out. The block's
-timing views include no fill capacitance. With fill taken as grounded, the
-platform's fill added 4.1% to the net capacitance of release 1.1 (run 24)
-and cost 0.055 ns of setup at the slow corner in the faster revision
-(0.086 ns in run 22's base), while hold did not get worse. Setup is used
-up when fill adds about 7.5% to the net capacitance in the faster revision
-at 7.25 ns and 10.5% in the base at 7.5 ns, so the chip's fill must add no
-more than 7% to the block's net capacitance. That fill did not reach the
-minimum density on Metal1 to Metal5, so the chip's fill will add more, and
-its capacitance must be checked against this limit.
+The block is filled to the kit's density rules inside its outline on
+every layer up to TopMetal1 (specification, section 9.6), and the hand-off
+GDS carries that fill in the block's top cell. The chip's fill step must
+leave the block's outline alone on Activ, GatPoly and Metal1 to
+TopMetal1, with one exception: around its process monitor in the keep-out
+the chip fills Activ, GatPoly and Metal1 to Metal3 itself, since the block
+draws nothing there. Metal4, Metal5 and TopMetal1 are already filled over
+the keep-out, and the LEF blocks them. TopMetal2 is the chip's, and the
+block's TopMetal2 density (TM2.c, 25% minimum) is met only by the chip's
+grid and fill over it. The global densities of the filled base of run 26
+are given in the table below.
 
-=========  ===========  =========
-Layer      Density (%)  Minimum
-=========  ===========  =========
-Activ      30.0         35
-GatPoly    17.9         15
-Metal1     25.7         35
-Metal2     12.8         35
-Metal3     17.5         35
-Metal4     11.4         35
-Metal5     11.4         35
-TopMetal1  13.5         25
-=========  ===========  =========
+=========  ===========  ===========  ==========
+Layer      Drawn (%)    Filled (%)   Rule (%)
+=========  ===========  ===========  ==========
+Activ      31.6         36.0         35 to 55
+GatPoly    19.5         19.5         15 min
+Metal1     28.6         37.2         35 to 60
+Metal2     12.7         38.5         35 to 60
+Metal3     17.5         36.5         35 to 60
+Metal4     11.3         37.3         35 to 60
+Metal5     11.4         36.7         35 to 60
+TopMetal1  13.5         42.3         25 to 70
+TopMetal2  0            0            25 to 70
+=========  ===========  ===========  ==========
+
+The block's timing views and plain SPEF leave the fill out, as sign-off
+does. With the fill extracted as grounded metal, which bounds what floating
+fill can add, the base keeps +0.258 ns of setup at 7.5 ns (against
++0.330 ns without fill) and the faster revision +0.124 ns at 7.25 ns
+(+0.205 ns). Hold at the fast corner does not get worse. The filled
+SPEF is handed off beside the plain one (section 5).
 
 2 Clocks and resets
 ===================
@@ -143,19 +150,24 @@ Each folder holds the files listed in the table below.
 =====================================  ===============  ===============================================
 File                                   Corner or mode   Written by
 =====================================  ===============  ===============================================
-``whitchurch_fdc.gds``                 --               copy of the final GDS
+``whitchurch_fdc.gds``                 --               copy of the filled GDS (section 1)
 ``whitchurch_fdc.lef``                 --               ``write_abstract_lef``, mended (5.1)
 ``whitchurch_fdc.v``                   --               ``write_verilog``, fill and decap cells left out
 ``whitchurch_fdc_CORNER_late.lib``     slow, typ, fast  ``scripts/handoff.tcl``, a session each (5.2)
 ``whitchurch_fdc_CORNER_early.lib``    slow, typ, fast  ``scripts/handoff.tcl``, the same session (5.2)
 ``whitchurch_fdc_CORNER.spef``         slow, typ, fast  ``flow/hooks/extract_corners.tcl``
+``whitchurch_fdc_filled_CORNER.spef``  slow, typ, fast  the same, with the fill as grounded metal (1)
 ``whitchurch_fdc_MODE.sdc``            func, shift      ``write_sdc`` of the project's SDC (5.3)
 =====================================  ===============  ===============================================
 
 The corners are sign-off's. Slow is 1.08 V at 125 C with 1.12 times the
 nominal wire capacitance, typical 1.20 V at 25 C, and fast 1.32 V at -40 C
 (the SRAM's view at -55 C) with 0.88 times the capacitance. The wires are
-extracted once with the kit's rules, in a session of their own.
+extracted once with the kit's rules, in a session of their own. The timing
+views and the plain SPEF leave the fill out, as sign-off does. The filled
+SPEF gives each net the most capacitance that its floating fill can add,
+so a chip check of setup through the block can use it, while hold is
+checked on the plain one.
 
 5.1 Abstract
 ------------

@@ -291,10 +291,10 @@ north-east corner, one fifth of the die's short edge on a side. The outline
 hook solves these for the die height from the netlist each time, counting
 the cells that the floorplan keeps: ABC's buffers removed, one tie cell for
 each tied pin and every flop as its scan twin. From the netlist of run 13
-(cell area 1,282,623 um2 with scan, macros 745,444 um2) it gives a die of
-2,523.36 x 1,682.10 um, a core of 2,462.88 x 1,621.62 um and a keep-out of
-336.42 um, and the floorplan check measures 52.00%. These are the frozen
-outline's figures.
+(cell area 1,282,623 um2 with scan, macros 745,444 um2) it gave a die of
+2,523.36 x 1,682.10 um. The frozen outline, solved from the netlist at RTL
+freeze, is a die of 2,525.76 x 1,685.88 um (4,258,128 um2), a core of
+2,465.76 x 1,625.88 um and a keep-out of 337.18 um.
 
 9.2 Macros and bands
 --------------------
@@ -456,25 +456,25 @@ tree must be balanced to the latencies that the integration notes give.
 
 The block is delivered filled to the kit's density rules inside its
 outline, so that the chip's fill step draws nothing over it below
-TopMetal2. The fill is drawn into the top cell of each revision's GDS
+TopMetal2 outside the process monitor's keep-out. The fill is drawn into the top cell of each revision's GDS
 (``scripts/fill.py``, ``make fill``) after the final database is written,
-and the database itself holds none. The rules and the plan are given in
+and the database itself holds none. The rules and the fill are given in
 the table below. Densities are over the die (4,258,128 um2), drawn shapes
-and the macros' own layout included, and the drawn figures are those of
-run 25's base.
+and the macros' own layout included, as the kit's density deck reads them
+on run 26's base. No 800 um window breaks its limits.
 
 =========  ==========  ==============  ======  =======  ===============  ============
-Layer      Global      800 um window   Drawn   Space    Shapes (um)      Planned
-           min to max  min to max      (%)     (um)                      total (%)
+Layer      Global      800 um window   Drawn   Space    Shapes (um)      Filled,
+           min to max  min to max      (%)     (um)                      run 26 (%)
 =========  ==========  ==============  ======  =======  ===============  ============
-Activ      35 to 55    25 to 65        31.6    1.1      5, 2, 1 squares  36
+Activ      35 to 55    25 to 65        31.6    1.1      5, 2, 1 squares  36.0
 GatPoly    15 min      none            19.5    none     none             19.5
-Metal1     35 to 60    25 to 75        28.6    1.0      5, 2, 1 squares  37
-Metal2     35 to 60    25 to 75        12.7    0.42     squares, bars    38
-Metal3     35 to 60    25 to 75        17.5    0.42     squares, bars    37
-Metal4     35 to 60    25 to 75        11.3    2.0      5, 2, 1 squares  36
-Metal5     35 to 60    25 to 75        11.4    2.0      5, 2, 1 squares  36
-TopMetal1  25 to 70    none            13.5    5.0      10, 5 squares    43
+Metal1     35 to 60    25 to 75        28.6    1.0      5, 2, 1 squares  37.2
+Metal2     35 to 60    25 to 75        12.7    0.42     squares, bars    38.5
+Metal3     35 to 60    25 to 75        17.5    0.42     squares, bars    36.5
+Metal4     35 to 60    25 to 75        11.3    1.8      5, 2, 1 squares  37.3
+Metal5     35 to 60    25 to 75        11.4    1.8      5, 2, 1 squares  36.7
+TopMetal1  25 to 70    none            13.5    5.0      10, 5 squares    42.3
 TopMetal2  25 to 70    none            0       none     none             0
 =========  ==========  ==============  ======  =======  ===============  ============
 
@@ -484,9 +484,9 @@ Activ, and 3 um apart on TopMetal1, and are between 1 and 5 um wide (10 um
 on TopMetal1), as the kit's filler rules ask. Metal2 and Metal3 carry most
 of the signal wiring and reach 35% only with the kit's minimum space, so
 they also take bars of 5 x 2, 5 x 1 and 2 x 1 um in the narrow gaps between
-wires, in both directions. Metal4 and Metal5 reach the minimum with 2 um of
-space and are kept near it, since their fill would otherwise take them to
-58% and 60%, the global maximum. TopMetal1 is filled between the supply
+wires, in both directions. Metal4 and Metal5 reach the minimum with 1.8 um
+of space and are kept near it, since their fill would otherwise take them
+to 58% and 60%, the global maximum. TopMetal1 is filled between the supply
 straps, 5 um clear of them.
 
 Fill adds capacitance to the wires beside, above and below it. The nets
@@ -508,11 +508,15 @@ which belongs to the chip, so the block cannot meet TM2.c (25% minimum)
 on its own. The chip's TopMetal2 grid and fill bring it up, and that rule
 stands open in the block's sign-off with this reason.
 
-The fill is placed square by square in 200 um tiles, largest shape first,
-each shape on an origin of its own within its piece of free area. A tile's
-fill depends only on what is drawn in that tile, so the ECO revision's
-fill, drawn afresh on its own GDS, differs from the base's only in the
-tiles around its edits.
+The free area of each layer is found over the whole die. It is then
+filled in 200 um tiles, largest shape first, each shape on an origin of its
+own within its piece of free area and on the kit's 5 nm grid, and each tile
+half a fill space short of its edges so that pieces of neighbouring tiles
+never touch. Each pass's tiles are offset from the previous pass's. The
+fill of a tile therefore depends only on what is drawn in and near it and
+on the earlier passes in the tiles that it overlaps, so the ECO revision's
+fill, drawn afresh on its own GDS, differs from the base's only within a
+few hundred micrometres of the wires that its rounds changed.
 
 Sign-off extracts its parasitics from the database with OpenRCX, which
 reads no fill, so its timing is that of the unfilled layout. The filled

@@ -66,6 +66,8 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 25     base      signed off  +0.330    0         +0.034    0         0      1.43        R13
 25     eco1      signed off  +0.072    0         +0.034    0         0      1.43        R13
 25     eco       signed off  +0.177    0         +0.034    0         0      1.43        R13
+26     base      sign-off    +0.330    0         +0.034    0         0      1.43        R14
+26     eco       sign-off    +0.205    0         +0.034    0         0      1.43        R14
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -115,4 +117,8 @@ signoff`` from a clean clone of commit fcc2502, whose ECO rounds keep a
 resized cell in its row, with sign-off's figures of the base, the first
 round alone and the ECO revision at 7.25 ns (record R12). Run 25 adds decap
 cells before detailed routing to run 24's globally routed base and runs
-the stages after it, with sign-off's figures (record R13).
+the stages after it, with sign-off's figures (record R13). Run 26 fills run
+25's base and ECO revision to the kit's density rules, with the ECO rounds
+made again on the filled wires. Sign-off, with the density rules on,
+leaves only TM2.c open on each (record R14), and its figures are on wires
+without fill.

@@ -1,5 +1,5 @@
 ==============================================================================
-The first ECO round's loss in routing
+R15 The first ECO round's loss in routing
 ==============================================================================
 
 1 The loss

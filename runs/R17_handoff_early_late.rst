@@ -1,5 +1,5 @@
 ==============================================================================
-Hand-off early and late timing views
+R17 Hand-off early and late timing views
 ==============================================================================
 
 1 Cause

@@ -1,5 +1,5 @@
 ==============================================================================
-Droop estimate and decap by tile
+R18 Droop estimate and decap by tile
 ==============================================================================
 
 1 Method
@@ -250,4 +250,4 @@ which leaves 774 tiles and 710 blocks over 10% and 11.0% over the block,
 since the worst tiles have no gaps. Not yet routed or signed off, so open.
 
 Covered by: ``make droop`` (an estimate, fails where parasitics or energy
-tables are missing), record "Droop estimate and decap by tile".
+tables are missing), record R18.

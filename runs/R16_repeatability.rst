@@ -1,5 +1,5 @@
 ==============================================================================
-Repeatability of the flow
+R16 Repeatability of the flow
 ==============================================================================
 
 1 Method

@@ -24,6 +24,14 @@ north-east corner.
 
 ## Status
 
+Release 1.1 (below) is the released, signed-off layout. Release 1.2, the
+block filled to the kit's density rules with the decap cells, is in
+progress: run 26 filled run 25's routed base and ECO revision and made the
+ECO rounds again on the filled wires, and sign-off with the density rules
+on passed every check on both revisions but TM2.c (TopMetal2 density),
+which the block cannot meet because TopMetal2 is the chip's, so both read
+`SIGNOFF OPEN`. A clean `make signoff` of release 1.2 has not been run.
+
 Release 1.1 is commit fcc2502: release 1.0's design with a clock tree
 sized for power. Both revisions are **signed off** on run 24, one `make
 signoff SIGNOFF_ARGS=--record CORES=8` from a clean clone of that commit
@@ -113,12 +121,53 @@ the ECO rounds, the hand-off views with their read-back check, the clock
 latency table, and the project's own checks (scan flush, four-state,
 routed floorplan and keep-out, TopMetal2, ECO caps).
 
-Open: nothing that sign-off or its release bars judge, on either release
-(`signoff/pending` is empty). Not closed: the tree's skew (0.73 ns
-against release 1.0's 0.44 ns), the decap budget for the registers' own
-clock charge (design review, DR-22), a clean release build with the decap
-cells, and the fill's density checks. The weaknesses below are known and
-stay listed.
+Open: on release 1.1, nothing that sign-off or its release bars judge.
+With the density rules on (release 1.2), TM2.c stands in
+`signoff/pending`. Not closed: the tree's skew (0.73 ns against release
+1.0's 0.44 ns), the droop in the tiles that have no room for decap cells
+(design review, DR-22), a clean release build with the decap cells and
+the fill, and the kit's extra DRC rules on a filled GDS. The weaknesses
+below are known and stay listed.
+
+## Release 1.2 (in progress)
+
+Release 1.2 fills the block to the kit's density rules inside its outline
+and ships the decap cells of commit fd67fa5 (specification, sections 9.4
+and 9.6; record R14). The fill is drawn into each revision's GDS by
+`scripts/fill.py` after its final database (`make fill`, `make fill-eco`),
+clear of the clock nets and of the nets within 0.5 ns of setup at 7.25 ns.
+Sign-off extracts its parasitics from the database, which holds no fill,
+so **sign-off does not time the fill**: `make fill-timing`, run for each
+revision by `make signoff`, extracts the filled layout with the fill as
+grounded metal and times both modes at every corner, and fails on a
+negative slack. The ECO rounds now time the base on its filled wires.
+Sign-off's `drc` runs with the density rules on. Its TM2.c (TopMetal2 at
+least 25%) cannot pass on a block that draws nothing on TopMetal2, which
+belongs to the chip, so that one rule stands in `signoff/pending`, and a
+revision with the density rules on reads `SIGNOFF OPEN` on it alone.
+
+Run 26 is the fill and the ECO rounds on run 25's routed base (commit
+008b28c, stamps of the unchanged stages rewritten, since the changes
+reach no stage before the final database). It is not the release build:
+a clean `make signoff` of release 1.2 has not been run. The table below
+sets release 1.1 against run 26.
+
+| Figure | Release 1.1 (run 24, fcc2502) | Run 26, base | Run 26, ECO revision |
+|---|---|---|---|
+| Decap capacitance | none | 1.200 nF (run 25's cells) | the same |
+| Density Activ / GatPoly (global, %) | 30.0 / 17.9 | 36.0 / 19.5 | 36.0 / 19.5 |
+| Density Metal1 to Metal5 (global, %) | 25.7, 12.8, 17.5, 11.4, 11.4 | 37.2, 38.5, 36.5, 37.3, 36.7 | 37.2, 38.4, 36.5, 37.3, 36.7 |
+| Density TopMetal1 / TopMetal2 (global, %) | 13.5 / 0 | 42.3 / 0 (TM2.c pending) | the same |
+| 800 um windows over their limits | 24 a layer on Metal2 to Metal5 | none | none |
+| Setup, func, slow, without fill (sign-off) | +0.310 / +0.157 ns | +0.330 ns at 7.5 ns | +0.205 ns at 7.25 ns |
+| Setup, func, slow, grounded fill (own) | not timed | +0.258 ns | +0.124 ns |
+| Hold, fast, without / with fill | +0.031 ns | +0.034 / +0.035 ns | +0.034 / +0.035 ns |
+| Workload power | 113.5 / 117.4 mW | 113.5 mW | 117.4 mW |
+| Static IR drop | 0.07% | 0.12% | 0.13% |
+| Clock skew at slow | 0.73 ns | 0.73 ns | the same |
+| ECO changes | 7 resized, 5 moved | -- | 8 resized, 3 moved (0.01%, 0.00%) |
+| Sign-off verdict | PASS / PASS | SIGNOFF OPEN (29 passed, TM2.c only) | SIGNOFF OPEN (30 passed, TM2.c only) |
+| Extra DRC rules | every part clean | not run | not run |
 
 ## Release 1.1
 
@@ -226,33 +275,32 @@ items are those of the table below, rebuilt from the release commit.
   of 0.14 nC a cycle at 10% droop. `make droop` estimates the droop in
   each 40 um tile: on run 25's base 999 of 1,651 tiles are over 10%, and
   14.5% over the whole block (design review, DR-22). The decap hook now
-  adds cells to such tiles, 0.617 nF more on run 25's global routes, but
-  that layout was neither routed nor signed off (record "Droop estimate
-  and decap by tile"). Decap cells were placed and checked only
-  on run 25, and the kit's extra DRC rules were not run on its GDS. On
-  that base the first ECO round alone kept +0.072 ns after routing,
-  against +0.147 ns before it, and the loss was not traced (record R13).
+  adds cells to such tiles, 0.617 nF more on run 25's global routes, and
+  774 tiles stay over 10% for lack of room (record R18). That hook was
+  routed only in trial run 28 and is not signed off.
+- The first ECO round alone lost 0.075 ns in routing on run 25 because
+  the round left a buffer one row off after taking back a trial move
+  (record R15). The round now sets orientation before location and stops
+  if a cell outside its edits changed; on run 25's base the fixed round
+  kept +0.148 ns after routing (own timing, not signed off).
 - Each ECO round's detailed routing still reroutes 60 to 80 untouched
   clock nets with a non-default rule, switching their pin access (record
   R11, section 3); the round's timing after routing is judged on the
   extracted wires, not held.
-- The block has no metal or active fill, so the kit's density rules fail on
-  it. Run once on run 19's GDS (`signoff run --only drc` with
-  `decks.density = true` in a configuration outside the repository), they
-  read global densities of 30.0% on Activ and 11.4% to 25.7% on Metal1 to
-  Metal5 against a minimum of 35%, and 13.5% on TopMetal1 against 25%, with
-  the 800 um windows under 25% on the same layers. The chip's fill step must
-  fill the block's area (integration notes, section 1), and the timing
-  views carry no fill capacitance. Fill taken as grounded used up setup at
-  13.9% more net capacitance in release 1.0's base, 10.5% in release
-  1.1's base (run 22) and about 7.5% in release 1.1's ECO revision (run
-  24); the platform's fill added 4% (records R11 and R12), and the
-  integration notes cap the chip's fill at 7%.
-- The flow does not repeat its databases bit for bit between clean
-  clones. Run 24 had run 22's stage inputs, yet its database differs from
-  global placement on, although the placer's log is the same line for line
-  apart from the clone's path; sign-off's figures agree within 7 ps and
-  0.13 mW (record R12). Runs 19 and 20 had repeated each other exactly.
+- The fill is timed by the project, not by sign-off, whose extraction
+  reads the database, which holds no fill (record R14). The fill is
+  extracted as grounded metal, an upper bound for floating fill, and no
+  field solver checked the extraction. TM2.c cannot pass on the block
+  alone and stands in `signoff/pending`, so a revision with the density
+  rules on reads `SIGNOFF OPEN`. Activ has 1 point of margin over its 35%
+  minimum, since active fill fits only outside the cells (design review,
+  DR-34). The kit's extra DRC rules, which hold the fill's own width and
+  spacing rules, have not run on a filled GDS.
+- Two clean clones of one commit in different folders now give the same
+  databases through the clock tree: the scan hook removed its tie cells in
+  the order of their handles, which follow the heap layout, and synthesis
+  wrote the clone's path into its netlist (record R16). Whether detailed
+  routing repeats itself on equal databases was not shown.
 - Placement's slack repeats for the same RTL, scripts and thread count
   (run 18 and trial 18 both read -0.111 ns placed). The placed slack of runs
   13 (-0.140 ns) and 15 (-0.581 ns) differed because their scripts did; which
@@ -265,8 +313,8 @@ items are those of the table below, rebuilt from the release commit.
   against release 1.0's 0.44 ns, and costs 0.063 ns of the base's setup
   margin. The tree builder's delay chains ahead of the small gated
   branches, its equal-count splits and registers on bottom nodes cause
-  it; a rebalancing step was tried only up to global route (record R12,
-  section 5).
+  it; a rebalancing step was tried up to global route (record R12,
+  section 5) and then routed in trial run 27 (record R19).
 - Release 1.0's clock skew across the register tree is 0.44 ns (run 19), most of it
   inside the ungated branch along the macro rows and inside each lane's
   path branch, and lane 1's accumulator branch arrives about 0.25 ns after
@@ -326,15 +374,17 @@ run, and documents.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
 the repair stage and two closing timing rounds to GDS (100 minutes of flow
-on 8 cores in run 20), then, side by side, the base's own layout checks and
+on 8 cores in run 20) and its fill (`make fill`, about 15 minutes), then,
+side by side, the base's own layout checks and
 whole `signoff run` (about 17 minutes) and the ECO revision (two ECO rounds
 on the routed base, about 21 minutes, then its layout checks with `FINAL`
-naming its results, the caps check `make eco-caps`, its own `signoff
+naming its results, which include `make fill-timing` on the filled
+wires, the caps check `make eco-caps`, its own `signoff
 run`, and then `make signoff-eco-round1`, which builds and signs off the
 first ECO round alone, about 30 minutes more). `SIGNOFF_ARGS=--record`
 passes `--record` to every sign-off run. Its
 failures are the next work. `make handoff` writes the base's hand-off views
-(GDS, LEF, late and early Liberty and SPEF for each corner, netlist, an SDC for each mode)
+(the filled GDS, LEF, late and early Liberty, plain and filled SPEF for each corner, netlist, an SDC for each mode)
 to `build/handoff/base`, and `make handoff-eco` those of the ECO revision
 to `build/handoff/eco`; `make handoff-check` and `make handoff-check-eco`
 read them back against sign-off's port timing (integration notes, section
