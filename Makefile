@@ -224,6 +224,18 @@ fill-timing: fill
 	cat $(CHECKS_OUT)/fill_timing.txt; \
 	test $$(grep -c '^fill_timing:' $(CHECKS_OUT)/fill_timing.txt) -eq 6 || status=1; \
 	exit $$status
+	@echo "fill-timing bad input: func at the slow corner with a 6.5 ns period, must fail"
+	@status=0; \
+	    FDC_CORE_PERIOD=6.5 FDC_TIMING_ODB=$(FINAL)/6_final.odb FDC_TIMING_SPEF=$(FINAL)/6_2_filled_slow.spef \
+	    FDC_TIMING_CORNER=slow FDC_TIMING_MODE=func openroad -no_init -exit -threads 1 scripts/fill_timing.tcl \
+	        > $(CHECKS_OUT)/bad_input_fill_timing.log 2>&1 || status=$$?; \
+	    grep '^fill_timing:' $(CHECKS_OUT)/bad_input_fill_timing.log | sed 's/^/fill-timing bad input (expected): /'; \
+	    if [ $$status -eq 1 ]; then \
+	        echo "fill-timing bad input: failed as expected, the check works"; \
+	    else \
+	        echo "fill-timing bad input: FAIL, status $$status where 1 was expected"; \
+	        exit 1; \
+	    fi
 
 # The 137.9 MHz revision is two ECO rounds (flow/hooks/eco_round.tcl at
 # 7.25 ns) on the routed base database, the second on the wires extracted

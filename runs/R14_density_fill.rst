@@ -132,6 +132,10 @@ Base, 7.5 ns        +0.258        +0.035        +0.753        +0.035
 ECO, 7.25 ns        +0.124        +0.035        +0.753        +0.035
 ==================  ============  ============  ============  ============
 
+The check was seen to fail on a bad input: the base's filled wires timed
+at a 6.5 ns period read -0.742 ns, and the session exited with status 1,
+as ``make fill-timing`` now shows after each run.
+
 Without fill, sign-off gave the base +0.330 ns and +0.034 ns. The fill
 adds 9.1% to the net capacitance (768.2 to 838.4 pF, nominal; median
 7.8%, 95th percentile 23.7%) and costs the base 0.072 ns of setup, about a
@@ -172,5 +176,3 @@ figures at each corner, and the bad early view failed as it must).
   passed.
 - Any check of the grounded-fill model against a field solver, and any
   timing with the fill floating.
-- The hand-off views with the fill (``make handoff`` copies the filled
-  GDS and filled SPEF).

@@ -16,11 +16,12 @@ updates take effect at a programmed sample count.
 ![Routed layout](doc/images/routed.png)
 
 The picture (drawn by `make picture-routed`) shows the routed base of run
-24 (release 1.1): the eight SRAMs in four rows on the west side, each lane's memory logic
-and read registers along its row's pins, the Farrow and rotator stages
-between the rows and the east column, the combiner and command port in the
-east column, and the empty keep-out for the process monitor at the
-north-east corner.
+26, release 1.1's layout with the decap cells: the eight SRAMs in four rows
+on the west side, each lane's memory logic and read registers along its
+row's pins, the Farrow and rotator stages between the rows and the east
+column, the combiner and command port in the east column, and the empty
+keep-out for the process monitor at the north-east corner. The density
+fill is drawn only into the GDS and is not shown.
 
 ## Status
 
