@@ -27,7 +27,8 @@ PLAN_INPUTS  := $(addprefix flow/hooks/,fastroute.tcl floorplan.tcl geometry.tcl
                 global_place_post.tcl macros.tcl outline.tcl pdn.tcl pins.tcl \
                 place_repair.tcl read_registers.tcl rebuffer_chains.tcl regions.tcl \
                 resize_pre.tcl scan_stitch.tcl tapcell.tcl tracks.tcl)
-CTS_INPUTS   := flow/backend.mk flow/hooks/cts_sram_detach.tcl flow/hooks/cts_repair.tcl
+CTS_INPUTS   := flow/backend.mk flow/hooks/cts_sram_detach.tcl flow/hooks/cts_repair.tcl \
+                flow/hooks/cts_rebalance.tcl
 BACKEND      := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/backend.mk WORK_HOME=$(FLOW_DIR) \
                 FLOW_VARIANT=base NUM_CORES=$(CORES)

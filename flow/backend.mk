@@ -28,6 +28,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_HOOKS)/cts_repair.tcl
 export FDC_HOLD_MARGIN        = 0.05
 
+# cts_rebalance.tcl after the builder: lone registers get leaves of their
+# own, leaves move to nearer nodes (at least 150 um nearer, nets within
+# 450 um), leaves behind longer nets become buf_8, and the branches' delay
+# chains are rebuilt.
+export FDC_TREE_FIX           = solo regroup bigleaf chains
+export FDC_TREE_REGROUP_UM    = 150
+export FDC_TREE_LEAF_NET_UM   = 450
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

@@ -199,6 +199,11 @@ foreach node [$block getInsts] {
 puts "cts_repair: $split_nodes tree nodes split for fanout"
 estimate_parasitics -placement
 
+# Lone registers, far leaves and branch delays
+if {$::env(FDC_TREE_FIX) ne ""} {
+    source [file join [file dirname [info script]] cts_rebalance.tcl]
+}
+
 # ------------------------------------------------------------------------------
 # Tree as built
 # ------------------------------------------------------------------------------
