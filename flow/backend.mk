@@ -28,11 +28,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_HOOKS)/cts_repair.tcl
 export FDC_HOLD_MARGIN        = 0.05
 
-# cts_rebalance.tcl after the builder: lone registers get leaves of their
-# own, leaves move to nearer nodes (at least 150 um nearer, nets within
-# 450 um), leaves behind longer nets become buf_8, and the branches' delay
-# chains are rebuilt.
-export FDC_TREE_FIX           = solo regroup bigleaf chains
+# cts_rebalance.tcl after the builder is off. With all four of its
+# sections (solo regroup bigleaf chains) it cut clk_core's routed spread
+# from 0.73 to 0.59 ns but lost 0.03 ns of setup and widened clk_cfg's.
+export FDC_TREE_FIX           =
 export FDC_TREE_REGROUP_UM    = 150
 export FDC_TREE_LEAF_NET_UM   = 450
 

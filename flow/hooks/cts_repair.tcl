@@ -200,7 +200,7 @@ puts "cts_repair: $split_nodes tree nodes split for fanout"
 estimate_parasitics -placement
 
 # Lone registers, far leaves and branch delays
-if {$::env(FDC_TREE_FIX) ne ""} {
+if {[info exists ::env(FDC_TREE_FIX)] && $::env(FDC_TREE_FIX) ne ""} {
     source [file join [file dirname [info script]] cts_rebalance.tcl]
 }
 
