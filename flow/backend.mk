@@ -28,6 +28,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_HOOKS)/cts_repair.tcl
 export FDC_HOLD_MARGIN        = 0.05
 
+# cts_rebalance.tcl after the builder is off. With all four of its
+# sections (solo regroup bigleaf chains) it cut clk_core's routed spread
+# from 0.73 to 0.59 ns but lost 0.03 ns of setup and widened clk_cfg's.
+export FDC_TREE_FIX           =
+export FDC_TREE_REGROUP_UM    = 150
+export FDC_TREE_LEAF_NET_UM   = 450
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
