@@ -68,6 +68,7 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 25     eco       signed off  +0.177    0         +0.034    0         0      1.43        R13
 26     base      sign-off    +0.330    0         +0.034    0         0      1.43        R14
 26     eco       sign-off    +0.205    0         +0.034    0         0      1.43        R14
+27     base      closed      +0.301    0         +0.033    0         0      1.43        R19
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -121,4 +122,7 @@ the stages after it, with sign-off's figures (record R13). Run 26 fills run
 25's base and ECO revision to the kit's density rules, with the ECO rounds
 made again on the filled wires. Sign-off, with the density rules on,
 leaves only TM2.c open on each (record R14), and its figures are on wires
-without fill.
+without fill. Run 27 rebuilds run 25's base from the placement with the
+clock tree rebalanced after the builder, timed by the closing round's own
+extraction and not signed off (record R19); the rebalancing was not
+adopted.

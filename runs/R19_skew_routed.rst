@@ -1,5 +1,5 @@
 ==============================================================================
-Clock tree rebalancing, routed
+R19 Clock tree rebalancing, routed
 ==============================================================================
 
 1 Change
@@ -34,7 +34,7 @@ of the tree stage, so a change to it reruns the stage.
 2 Tree stage and global route
 =============================
 
-The rebalanced run started from run 25's placed database and stamps,
+The rebalanced run (run 27) started from run 25's placed database and stamps,
 which match the stage runner's hashes of the present synthesis,
 floorplan and placement inputs, and ran ``make close CORES=6`` from the
 tree stage onward. Its hook wrote the same 145 lines as the study's, among

@@ -314,8 +314,11 @@ items are those of the table below, rebuilt from the release commit.
   against release 1.0's 0.44 ns, and costs 0.063 ns of the base's setup
   margin. The tree builder's delay chains ahead of the small gated
   branches, its equal-count splits and registers on bottom nodes cause
-  it; a rebalancing step was tried up to global route (record R12,
-  section 5) and then routed in trial run 27 (record R19).
+  it. A rebalancing step after the builder (`flow/hooks/cts_rebalance.tcl`)
+  was routed in run 27: it cut `clk_core`'s spread to 0.59 ns but lost
+  0.029 ns of setup and widened `clk_cfg`'s spread from 0.38 to 0.52 ns,
+  so it stays switched off (record R19); run 27 was not signed off and
+  the path that lost was not traced.
 - Release 1.0's clock skew across the register tree is 0.44 ns (run 19), most of it
   inside the ungated branch along the macro rows and inside each lane's
   path branch, and lane 1's accumulator branch arrives about 0.25 ns after
