@@ -162,9 +162,14 @@ ECO changes                 --                      8 resized, 3 moved
 ==========================  ======================  ======================
 
 The ECO revision's setup without fill rose from run 25's +0.177 ns to
-+0.205 ns, since its rounds now close on the filled wires. ``make
-handoff`` and ``make handoff-check`` passed on the filled base (358 port
-figures at each corner, and the bad early view failed as it must).
++0.205 ns, since its rounds now close on the filled wires. The first
+round alone, built again into its own folder by ``make
+fill-eco-round1``, made the same eight sizes and three moves, and its
+sign-off read the same as the revision's (SIGNOFF OPEN, 30 passed,
+TM2.c open, +0.205 ns, 117.38 mW), since the second round changed
+nothing. ``make handoff``, ``make handoff-eco`` and both read-back checks
+passed on the filled layouts (358 port figures at each corner, and the
+bad early view failed as it must in each).
 
 4 Not run
 =========

@@ -213,7 +213,33 @@ Without them their sites would hold plain fill (two ``fill_2`` for a
 net gain is 47,442 um2, 1.1% of the block's area, against run 25's 31.6%
 Activ density. The block stays under the kit's 35% minimum.
 
-4 Not run
+4 Routed trial (run 28)
+=======================
+
+Run 28 routed the tile rule from run 25's global routes (``make close``
+at 4 threads on a shared machine, stopped after the finish stage's repair
+for lack of time). The hook kept run 25's 36,834 cells and added the
+19,011 of section 3. The first detailed route went from 24,340 markers to
+none in five passes, as run 25's did (24,340 to none), and the antenna
+repairs that follow left none. The route stage took 28,380 s of CPU time
+against run 25's 24,064 s. The finish stage's repair on the extracted
+wires then read the figures below, against run 25 at the same point.
+
+================================  ============  ============
+At the finish stage's repair      Run 25        Run 28
+================================  ============  ============
+Setup, slow, before (ns)          -0.294        -0.285
+Setup, slow, after (ns)           +0.328        +0.307
+Hold, fast, after (ns)            +0.030        +0.030
+Detailed-route markers            0             0
+================================  ============  ============
+
+The tile rule costs 0.021 ns of setup at that point. Run 28 was not
+carried through the closing round, the ECO rounds or sign-off, so its DRC
+with the kit's deck (M1.b beside the new cells), its power and its ECO
+room are not known.
+
+5 Not run
 =========
 
 - Detailed routing, the finish and closing rounds, the ECO rounds and
@@ -230,7 +256,7 @@ Activ density. The block stays under the kit's 35% minimum.
 - The Activ density of a GDS with the tile rule; the gain above is counted
   from the cells.
 
-5 Proposed review row
+6 Proposed review row
 =====================
 
 The text below is proposed for row DR-22 of the design review, in place

@@ -67,8 +67,10 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 25     eco1      signed off  +0.072    0         +0.034    0         0      1.43        R13
 25     eco       signed off  +0.177    0         +0.034    0         0      1.43        R13
 26     base      sign-off    +0.330    0         +0.034    0         0      1.43        R14
+26     eco1      sign-off    +0.205    0         +0.034    0         0      1.43        R14
 26     eco       sign-off    +0.205    0         +0.034    0         0      1.43        R14
 27     base      closed      +0.301    0         +0.033    0         0      1.43        R19
+28     base      repaired    +0.307    --        +0.030    0         0      1.43        R18
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -125,4 +127,5 @@ leaves only TM2.c open on each (record R14), and its figures are on wires
 without fill. Run 27 rebuilds run 25's base from the placement with the
 clock tree rebalanced after the builder, timed by the closing round's own
 extraction and not signed off (record R19); the rebalancing was not
-adopted.
+adopted. Run 28 routes the decap hook's tile rule from run 25's global
+routes, stopped after the finish stage's repair (record R18).

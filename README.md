@@ -278,12 +278,15 @@ items are those of the table below, rebuilt from the release commit.
   14.5% over the whole block (design review, DR-22). The decap hook now
   adds cells to such tiles, 0.617 nF more on run 25's global routes, and
   774 tiles stay over 10% for lack of room (record R18). That hook was
-  routed only in trial run 28 and is not signed off.
+  routed in run 28 up to the finish stage's repair (0 router markers,
+  setup 0.021 ns under run 25's there) and is not signed off.
 - The first ECO round alone lost 0.075 ns in routing on run 25 because
   the round left a buffer one row off after taking back a trial move
   (record R15). The round now sets orientation before location and stops
-  if a cell outside its edits changed; on run 25's base the fixed round
-  kept +0.148 ns after routing (own timing, not signed off).
+  if a cell outside its edits changed. On run 25's base the fixed round
+  kept +0.148 ns after routing (own timing), and in run 26, on the filled
+  wires, it read +0.124 ns both before and after routing and its sign-off
+  left only TM2.c open.
 - Each ECO round's detailed routing still reroutes 60 to 80 untouched
   clock nets with a non-default rule, switching their pin access (record
   R11, section 3); the round's timing after routing is judged on the
