@@ -375,9 +375,10 @@ database, the floorplan and scan check, the scan flush on the placed
 netlist and the four-state check on the RTL, and draws the placed picture.
 From a clean clone with an empty HOME it passed in 18 minutes on 8 cores at
 commit 4d97b1b, beside the release build on 8 more, in 19 minutes at
-commit b5e86a4, and in 25 minutes at commit e65a436 beside two sign-off
-runs. Later commits change only the ECO round scripts, which CI does not
-run, and documents.
+commit b5e86a4, in 25 minutes at commit e65a436 beside two sign-off
+runs, and in 32 minutes at commit 0329bd8 beside two sign-off runs and
+two flow runs. Later commits change only the tree stage's hook list and
+settings (a hook left off), which CI does not run, and documents.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
 the repair stage and two closing timing rounds to GDS (100 minutes of flow
