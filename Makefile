@@ -45,7 +45,7 @@ CHECKS_OUT   ?= build/checks/base
 
 .PHONY: all cases bench bench-eco function formal synth floorplan place cts grt route finish close eco eco-caps signoff-eco eco-round1 signoff-eco-round1 early check-floorplan picture ci clean \
         check-routed scan-flush scan-flush-placed four-state four-state-netlist topmetal2 feed-points layout-checks checks-fail handoff handoff-eco signoff picture-routed decap-cap \
-        fill fill-eco fill-eco-round1 fill-layout-base fill-layout-eco fill-layout-eco-round1 fill-timing droop
+        fill fill-eco fill-eco-round1 fill-layout-base fill-layout-eco fill-layout-eco-round1 fill-timing density-windows droop
 
 all: place check-floorplan early
 
@@ -202,6 +202,13 @@ fill-eco-round1: eco-round1 fill
 
 fill-layout-eco-round1:
 	$(call fill_layout,$(ECO1_RESULTS),)
+
+# Global and worst 800 um window density of FINAL's filled GDS, as figures
+# for the documents; sign-off's drc judges the density rules.
+density-windows: fill
+	mkdir -p $(CHECKS_OUT)
+	klayout -b -r scripts/density_windows.py -rd input=$(FINAL)/6_filled.gds \
+	    -rd output=$(CHECKS_OUT)/density_windows.txt
 
 # Setup and hold of both modes at every corner on the filled wires of FINAL,
 # at CORE_PERIOD; sign-off's own extraction reads the database, which holds
