@@ -169,9 +169,52 @@ def fill_boxes(name, area):
 
     pieces = pya.Region(top.begin_shapes_rec(scratch))
     pieces.merged_semantics = False
-    boxes = [polygon.bbox() for polygon in pieces.each()]
+    boxes = sorted(polygon.bbox() for polygon in pieces.each())
     for number in range(len(squares)):
         layout.delete_cell(layout.cell(f"FDC_FILL_{name}_{number}").cell_index())
+
+    # The enhanced fill gives each polygon of the free area its own origin,
+    # so pieces across a blocked strip narrower than the fill space, or
+    # across a corner where two polygons meet, can stand closer than the
+    # kit's filler space (MnFil.b, TM1Fil.b). The smaller piece of each such
+    # pair is taken out.
+    bucket = tile // 10
+    index = {}
+    for number, box in enumerate(boxes):
+        for bx in range(box.left // bucket, box.right // bucket + 1):
+            for by in range(box.bottom // bucket, box.top // bucket + 1):
+                index.setdefault((bx, by), []).append(number)
+
+    def owner(edge):
+        middle = pya.Point((edge.p1.x + edge.p2.x) // 2, (edge.p1.y + edge.p2.y) // 2)
+        exact = pya.DPoint((edge.p1.x + edge.p2.x) / 2, (edge.p1.y + edge.p2.y) / 2)
+        for number in index.get((middle.x // bucket, middle.y // bucket), []):
+            if pya.DBox(boxes[number]).contains(exact):
+                return number
+        raise RuntimeError(f"{name}: no fill piece at {exact}")
+
+    placed = pya.Region()
+    placed.merged_semantics = False
+    for box in boxes:
+        placed.insert(box)
+    removed = set()
+    pairs = sorted((min(owner(pair.first), owner(pair.second)), max(owner(pair.first), owner(pair.second)))
+                   for pair in placed.space_check(spacing).each())
+    for first, second in pairs:
+        if first in removed or second in removed:
+            continue
+        area = (boxes[first].area(), -first), (boxes[second].area(), -second)
+        removed.add(first if area[0] < area[1] else second)
+    boxes = [box for number, box in enumerate(boxes) if number not in removed]
+
+    kept = pya.Region()
+    kept.merged_semantics = False
+    for box in boxes:
+        kept.insert(box)
+    left_over = kept.space_check(spacing).count()
+    if left_over or kept.merged().count() != len(boxes):
+        raise RuntimeError(f"{name}: {left_over} pairs of fill pieces still under {gap} um apart")
+    say(f"{name}: {len(removed)} pieces taken out for the fill space")
     return [(box.left * grid, box.bottom * grid, box.right * grid, box.top * grid) for box in boxes]
 
 
