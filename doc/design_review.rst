@@ -13,7 +13,8 @@ and the area, timing and floorplan budgets. A second reading of the plan
 added rows DR-15 to DR-17, and the clock tree of release 1.1 was reviewed
 from the specification alone (DR-18 to DR-21), as were the decap cells of
 section 9.4 (DR-22 to DR-27) and the density fill of section 9.6 (DR-28 to
-DR-34). Each row below gives the
+DR-34). Row DR-35 is a fault of the fill that a run found, not a reading.
+Each row below gives the
 failing case, its severity, the fix now in the specification, and the bench run, proof or flow
 run that covers it. Bench runs are named by their plusargs.
 
@@ -142,5 +143,11 @@ DR-33   minor     The specification gives run 13's die (2,523.36 x       Section
 DR-34   minor     Activ fill fits only in the core's margin and the      Listed. The decap cells of the tile rule (section   density figures of ``make fill``,
                   gaps at the macros, which gives about 36.3% at most    9.4) add Activ inside the rows if the margin falls  run 26
                   against a 35% minimum.                                 short.
+DR-35   serious   Each polygon of the free area gets its own fill        The smaller piece of each pair under the filler     extra DRC rules on run 26 (record
+                  origin, so pieces across a blocked strip narrower      space is taken out, and ``scripts/fill.py`` stops   R20, section 4); the script's own
+                  than the fill space, or across a corner, stand         if a pair is left. Found by the kit's extra rules   pair count on every layer
+                  closer than the filler space: 133, 117, 21 and 7       on run 26, which sign-off's main rules pass.
+                  MnFil.b markers on Metal2 to Metal5 and 440
+                  TM1Fil.b on run 26.
 
 ======  ========  =====================================================  ==================================================  ====================================

@@ -31,28 +31,29 @@ the chip fills Activ, GatPoly and Metal1 to Metal3 itself, since the block
 draws nothing there. Metal4, Metal5 and TopMetal1 are already filled over
 the keep-out, and the LEF blocks them. TopMetal2 is the chip's, and the
 block's TopMetal2 density (TM2.c, 25% minimum) is met only by the chip's
-grid and fill over it. The global densities of the filled base of run 26
+grid and fill over it. The global densities of the filled base of run 29
 are given in the table below.
 
 =========  ===========  ===========  ==========
 Layer      Drawn (%)    Filled (%)   Rule (%)
 =========  ===========  ===========  ==========
-Activ      31.6         36.0         35 to 55
-GatPoly    19.5         19.5         15 min
-Metal1     28.6         37.2         35 to 60
-Metal2     12.7         38.5         35 to 60
-Metal3     17.5         36.5         35 to 60
+Activ      32.6         37.0         35 to 55
+GatPoly    20.3         20.3         15 min
+Metal1     30.4         38.0         35 to 60
+Metal2     12.7         38.4         35 to 60
+Metal3     17.4         36.5         35 to 60
 Metal4     11.3         37.3         35 to 60
 Metal5     11.4         36.7         35 to 60
-TopMetal1  13.5         42.3         25 to 70
+TopMetal1  13.5         41.7         25 to 70
 TopMetal2  0            0            25 to 70
 =========  ===========  ===========  ==========
 
 The block's timing views and plain SPEF leave the fill out, as sign-off
 does. With the fill extracted as grounded metal, which bounds what floating
-fill can add, the base keeps +0.258 ns of setup at 7.5 ns (against
-+0.330 ns without fill) and the faster revision +0.124 ns at 7.25 ns
-(+0.205 ns). Hold at the fast corner does not get worse. The filled
+fill can add, the base of run 29 keeps +0.250 ns of setup at 7.5 ns
+(against +0.322 ns without fill) and the faster revision +0.122 ns at
+7.25 ns (+0.186 ns). Hold at the fast corner does not get worse (+0.035
+against +0.031 ns). The filled
 SPEF is handed off beside the plain one (section 5).
 
 2 Clocks and resets

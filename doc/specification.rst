@@ -461,20 +461,22 @@ TopMetal2 outside the process monitor's keep-out. The fill is drawn into the top
 and the database itself holds none. The rules and the fill are given in
 the table below. Densities are over the die (4,258,128 um2), drawn shapes
 and the macros' own layout included, as the kit's density deck reads them
-on run 26's base. No 800 um window breaks its limits.
+on run 29's base. No 800 um window breaks its limits. The lowest are
+30.5% on Activ, in the window that holds the keep-out, and 26.3% on
+Metal4.
 
 =========  ==========  ==============  ======  =======  ===============  ============
 Layer      Global      800 um window   Drawn   Space    Shapes (um)      Filled,
-           min to max  min to max      (%)     (um)                      run 26 (%)
+           min to max  min to max      (%)     (um)                      run 29 (%)
 =========  ==========  ==============  ======  =======  ===============  ============
-Activ      35 to 55    25 to 65        31.6    1.1      5, 2, 1 squares  36.0
-GatPoly    15 min      none            19.5    none     none             19.5
-Metal1     35 to 60    25 to 75        28.6    1.0      5, 2, 1 squares  37.2
-Metal2     35 to 60    25 to 75        12.7    0.42     squares, bars    38.5
-Metal3     35 to 60    25 to 75        17.5    0.42     squares, bars    36.5
+Activ      35 to 55    25 to 65        32.6    1.1      5, 2, 1 squares  37.0
+GatPoly    15 min      none            20.3    none     none             20.3
+Metal1     35 to 60    25 to 75        30.4    1.0      5, 2, 1 squares  38.0
+Metal2     35 to 60    25 to 75        12.7    0.42     squares, bars    38.4
+Metal3     35 to 60    25 to 75        17.4    0.42     squares, bars    36.5
 Metal4     35 to 60    25 to 75        11.3    1.8      5, 2, 1 squares  37.3
 Metal5     35 to 60    25 to 75        11.4    1.8      5, 2, 1 squares  36.7
-TopMetal1  25 to 70    none            13.5    5.0      10, 5 squares    42.3
+TopMetal1  25 to 70    none            13.5    5.0      10, 5 squares    41.7
 TopMetal2  25 to 70    none            0       none     none             0
 =========  ==========  ==============  ======  =======  ===============  ============
 
@@ -512,7 +514,12 @@ The free area of each layer is found over the whole die. It is then
 filled in 200 um tiles, largest shape first, each shape on an origin of its
 own within its piece of free area and on the kit's 5 nm grid, and each tile
 half a fill space short of its edges so that pieces of neighbouring tiles
-never touch. Each pass's tiles are offset from the previous pass's. The
+never touch. Each pass's tiles are offset from the previous pass's. Two
+pieces in different polygons of the free area, across a blocked strip
+narrower than the fill space or across a corner where the polygons meet,
+can stand closer than the filler space (MnFil.b, TM1Fil.b), so the smaller
+piece of each such pair is taken out, and the script stops if any pair is
+left. The
 fill of a tile therefore depends only on what is drawn in and near it and
 on the earlier passes in the tiles that it overlaps, so the ECO revision's
 fill, drawn afresh on its own GDS, differs from the base's only within a
