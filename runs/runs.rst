@@ -71,6 +71,9 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 26     eco       sign-off    +0.205    0         +0.034    0         0      1.43        R14
 27     base      closed      +0.301    0         +0.033    0         0      1.43        R19
 28     base      repaired    +0.307    --        +0.030    0         0      1.43        R18
+29     base      sign-off    +0.322    0         +0.031    0         0      1.43        R20
+29     eco1      filled      +0.122    --        +0.035    0         --     1.43        R20
+29     eco       sign-off    +0.186    0         +0.031    0         0      1.43        R20
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -128,4 +131,11 @@ without fill. Run 27 rebuilds run 25's base from the placement with the
 clock tree rebalanced after the builder, timed by the closing round's own
 extraction and not signed off (record R19); the rebalancing was not
 adopted. Run 28 routes the decap hook's tile rule from run 25's global
-routes, stopped after the finish stage's repair (record R18).
+routes, stopped after the finish stage's repair (record R18). Run 29 is
+the release build of release 1.2: a clean clone of commit 4b55c14 built
+through the closing round, then, after the extra rules had found a fault
+in the fill, the fill and every later stage at commit 08d1829, with
+sign-off's figures on wires without fill; sign-off leaves only TM2.c open
+on each revision, and the DRC column counts no other rule (record R20).
+Its ``eco1`` row gives the own timing on the round's filled wires, since
+that round's sign-off had not finished when the table was written.

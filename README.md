@@ -16,7 +16,7 @@ updates take effect at a programmed sample count.
 ![Routed layout](doc/images/routed.png)
 
 The picture (drawn by `make picture-routed`) shows the routed base of run
-26, release 1.1's layout with the decap cells: the eight SRAMs in four rows
+29, release 1.2's layout with the decap cells: the eight SRAMs in four rows
 on the west side, each lane's memory logic and read registers along its
 row's pins, the Farrow and rotator stages between the rows and the east
 column, the combiner and command port in the east column, and the empty
@@ -26,12 +26,14 @@ fill is drawn only into the GDS and is not shown.
 ## Status
 
 Release 1.1 (below) is the released, signed-off layout. Release 1.2, the
-block filled to the kit's density rules with the decap cells, is in
-progress: run 26 filled run 25's routed base and ECO revision and made the
-ECO rounds again on the filled wires, and sign-off with the density rules
-on passed every check on both revisions but TM2.c (TopMetal2 density),
-which the block cannot meet because TopMetal2 is the chip's, so both read
-`SIGNOFF OPEN`. A clean `make signoff` of release 1.2 has not been run.
+block filled to the kit's density rules with the decap cells, was built
+by run 29 (record R20) and is not released: with the density rules on,
+sign-off passes every check on both revisions but TM2.c (TopMetal2
+density), which the block cannot meet because TopMetal2 is the chip's,
+so both read `SIGNOFF OPEN` and `--release` fails on that rule alone.
+Run 29 is also not one `make signoff` of a single commit: it is a clean
+clone of 4b55c14 up to the closing round and of 08d1829 from the fill on,
+after the kit's extra rules found a fault in the fill during the run.
 
 Release 1.1 is commit fcc2502: release 1.0's design with a clock tree
 sized for power. Both revisions are **signed off** on run 24, one `make
@@ -76,14 +78,15 @@ SIGNOFF_ARGS=--record CORES=8`. Its base gave `SIGNOFF PASS whitchurch_fdc`
 caps). Its first ECO round alone gave `SIGNOFF PASS
 whitchurch_fdc_eco_round1` (29 checks, +0.072 ns, five cells resized
 and one moved). `make handoff`, `make handoff-eco` and both read-back
-checks passed on run 25's layouts. A `make signoff` from a clean clone of
-the decap commit has not been run, so release 1.1
-remains the released layout. `runs/signoff.csv` now holds run 25's
-figures (run 24's stand in it at commit 2f867cc).
+checks passed on run 25's layouts. `runs/signoff.csv` now holds run 29's
+figures of the base and the ECO revision (written by its `--record`, with
+the density rules on), and still run 25's of the first ECO round alone,
+whose run 29 sign-off had not finished. Run 25's figures stand in it at
+commit 4b55c14 and run 24's at commit 2f867cc.
 
 Targets against measured results follow. Both columns are sign-off's
-figures from run 24 at commit fcc2502 (record R12 gives the detail, and
-`runs/signoff.csv` holds the figures of all three designs).
+figures from run 24 at commit fcc2502 (record R12 gives the detail).
+Release 1.2's figures are in its own section below.
 
 | Target | Limit | Base, 133.3 MHz (run 24) | ECO revision, 137.9 MHz (run 24) | State |
 |---|---|---|---|---|
@@ -126,49 +129,75 @@ Open: on release 1.1, nothing that sign-off or its release bars judge.
 With the density rules on (release 1.2), TM2.c stands in
 `signoff/pending`. Not closed: the tree's skew (0.73 ns against release
 1.0's 0.44 ns), the droop in the tiles that have no room for decap cells
-(design review, DR-22), a clean release build with the decap cells and
-the fill, and the kit's extra DRC rules on a filled GDS. The weaknesses
-below are known and stay listed.
+(design review, DR-22), one `make signoff` of a single commit with the
+fixed fill, and the kit's extra DRC rules on a GDS with the fixed fill.
+The weaknesses below are known and stay listed.
 
 ## Release 1.2 (in progress)
 
 Release 1.2 fills the block to the kit's density rules inside its outline
-and ships the decap cells of commit fd67fa5 (specification, sections 9.4
-and 9.6; record R14). The fill is drawn into each revision's GDS by
-`scripts/fill.py` after its final database (`make fill`, `make fill-eco`),
-clear of the clock nets and of the nets within 0.5 ns of setup at 7.25 ns.
-Sign-off extracts its parasitics from the database, which holds no fill,
-so **sign-off does not time the fill**: `make fill-timing`, run for each
-revision by `make signoff`, extracts the filled layout with the fill as
-grounded metal and times both modes at every corner, and fails on a
-negative slack. The ECO rounds now time the base on its filled wires.
-Sign-off's `drc` runs with the density rules on. Its TM2.c (TopMetal2 at
-least 25%) cannot pass on a block that draws nothing on TopMetal2, which
-belongs to the chip, so that one rule stands in `signoff/pending`, and a
-revision with the density rules on reads `SIGNOFF OPEN` on it alone.
+and ships the decap cells, with the hook's tile rule (specification,
+sections 9.4 and 9.6; records R14, R18 and R20). The fill is drawn into
+each revision's GDS by `scripts/fill.py` after its final database (`make
+fill`, `make fill-eco`), clear of the clock nets and of the nets within
+0.5 ns of setup at 7.25 ns, and no two pieces stand closer than the kit's
+filler space. Sign-off extracts its parasitics from the database, which
+holds no fill, so **sign-off does not time the fill**: `make
+fill-timing`, run for each revision by `make signoff`, extracts the filled
+layout with the fill as grounded metal and times both modes at every
+corner, and fails on a negative slack. The ECO rounds time the base on
+its filled wires. Sign-off's `drc` runs with the density rules on. Its
+TM2.c (TopMetal2 at least 25%) cannot pass on a block that draws nothing
+on TopMetal2, which belongs to the chip, so that one rule stands in
+`signoff/pending`.
 
-Run 26 is the fill and the ECO rounds on run 25's routed base (commit
-008b28c, stamps of the unchanged stages rewritten, since the changes
-reach no stage before the final database). It is not the release build:
-a clean `make signoff` of release 1.2 has not been run. The table below
-sets release 1.1 against run 26.
+Run 29 (record R20) is `make signoff SIGNOFF_ARGS=--record CORES=8` from
+a clean clone with an empty build folder and an empty HOME: commit 4b55c14
+up to the closing round, then 08d1829 from the fill on. The table below
+sets release 1.1 against it. Densities are `make density-windows`
+figures (global, and lowest 800 um window), whose globals equal the kit
+deck's. Setup is at the slow corner in `func`, at 7.5 ns for the base and
+7.25 ns for the ECO revision.
 
-| Figure | Release 1.1 (run 24, fcc2502) | Run 26, base | Run 26, ECO revision |
+| Figure | Release 1.1 (run 24, fcc2502) | Release 1.2 base (run 29) | Release 1.2 ECO revision (run 29) |
 |---|---|---|---|
-| Decap capacitance | none | 1.200 nF (run 25's cells) | the same |
-| Density Activ / GatPoly (global, %) | 30.0 / 17.9 | 36.0 / 19.5 | 36.0 / 19.5 |
-| Density Metal1 to Metal5 (global, %) | 25.7, 12.8, 17.5, 11.4, 11.4 | 37.2, 38.5, 36.5, 37.3, 36.7 | 37.2, 38.4, 36.5, 37.3, 36.7 |
-| Density TopMetal1 / TopMetal2 (global, %) | 13.5 / 0 | 42.3 / 0 (TM2.c pending) | the same |
-| 800 um windows over their limits | 24 a layer on Metal2 to Metal5 | none | none |
-| Setup, func, slow, without fill (sign-off) | +0.310 / +0.157 ns | +0.330 ns at 7.5 ns | +0.205 ns at 7.25 ns |
-| Setup, func, slow, grounded fill (own) | not timed | +0.258 ns | +0.124 ns |
-| Hold, fast, without / with fill | +0.031 ns | +0.034 / +0.035 ns | +0.034 / +0.035 ns |
-| Workload power | 113.5 / 117.4 mW | 113.5 mW | 117.4 mW |
-| Static IR drop | 0.07% | 0.12% | 0.13% |
-| Clock skew at slow | 0.73 ns | 0.73 ns | the same |
-| ECO changes | 7 resized, 5 moved | -- | 8 resized, 3 moved (0.01%, 0.00%) |
-| Sign-off verdict | PASS / PASS | SIGNOFF OPEN (29 passed, TM2.c only) | SIGNOFF OPEN (30 passed, TM2.c only) |
-| Extra DRC rules | every part clean | not run | not run |
+| Decap cells | none | 55,845 cells, 1.817 nF | the same |
+| Activ, GatPoly (%) | 29.5 / 24.5, 17.9 / 15.2 | 37.0 / 30.5, 20.3 / 17.3 | 37.0 / 30.5, 20.3 / 17.3 |
+| Metal1, Metal2, Metal3 (%) | 25.1 / 19.2, 12.7 / 6.9, 17.4 / 10.3 | 38.0 / 30.6, 38.4 / 30.1, 36.5 / 29.0 | 38.0 / 30.6, 38.4 / 30.1, 36.5 / 29.0 |
+| Metal4, Metal5 (%) | 11.3 / 2.8, 11.4 / 3.3 | 37.3 / 26.3, 36.7 / 28.9 | 37.3 / 26.3, 36.7 / 28.9 |
+| TopMetal1, TopMetal2 (%) | 13.5 / 13.4, 0 | 41.7 / 39.7, 0 (TM2.c pending) | 41.7 / 39.7, 0 (TM2.c pending) |
+| Setup without fill (sign-off) | +0.310 / +0.157 ns | +0.322 ns | +0.186 ns |
+| Setup with grounded fill (own) | not timed | +0.250 ns | +0.122 ns |
+| Hold, fast, without / with fill | +0.031 ns | +0.031 / +0.035 ns | +0.031 / +0.035 ns |
+| Workload power (goal 120 / 124 mW) | 113.5 / 117.4 mW | 113.5 mW | 117.4 mW |
+| Static IR drop, worst rail | 0.07% | 0.12% | 0.13% |
+| Clock skew, slow | 0.733 ns | 0.746 ns | 0.747 ns |
+| Placed instances | 96,469 | 96,442 | 96,442 |
+| ECO changes (caps 4% and 2%) | 7 resized, 5 moved | -- | 5 resized, 5 moved (0.01%, 0.00%) |
+| First ECO round alone | +0.144 ns, PASS | -- | 5 resized, 3 moved, filled +0.122 ns; sign-off not finished (record R20) |
+| Sign-off verdict | PASS / PASS | SIGNOFF OPEN (27 passed, TM2.c only) | SIGNOFF OPEN (28 passed, TM2.c only) |
+| `--release` | PASS / PASS | SIGNOFF FAIL (28 passed, TM2.c only) | SIGNOFF FAIL (29 passed, TM2.c only) |
+| Extra DRC rules | every part clean | LU.a, LU.c, LU.d clean; NW.a, LU.d1 and metal parts stopped for memory (record R20) | not run |
+
+Every own layout check passed on both revisions (scan flush, four-state,
+routed floorplan and keep-out, TopMetal2, decap, ECO caps, fill timing,
+each with its bad-input run failing as it must). `make handoff` and `make handoff-eco` wrote both revisions'
+views, with the filled GDS and the filled SPEF beside the plain one, and
+`make handoff-check` and `make handoff-check-eco` read them back within
+tolerance at every corner (358 port figures each). `make clock-latency`
+wrote the base's latency table: `clk_core` registers arrive between
+2.214 and 2.966 ns at the slow corner (mean 2.504 ns).
+
+The kit's extra rules ran on run 26's filled GDS files (the same fill
+before the fix) and found the fill's own pieces too close together on
+Metal2 to Metal5 and TopMetal1 (MnFil.b, TM1Fil.b), which the main rules
+do not hold. Every front-end part passed. The fix takes out the smaller
+piece of each such pair, which the script's own Euclidean check finds in
+the same numbers as the deck (133 on Metal2, 440 on TopMetal1), and
+stops if one is left (record R20, section 4). On run 29's base the
+extra rules were started on the fixed fill, and the kernel stopped the
+run for memory during the release's own sign-off runs, after LU.a, LU.c
+and LU.d had passed. The metal part has not run on the fixed fill.
 
 ## Release 1.1
 
@@ -213,7 +242,7 @@ rebuild them from the release commit.
 | ECO revision GDS, 137.9 MHz | `make signoff` (`.../whitchurch_fdc/eco/6_final.gds`) | SIGNOFF PASS (29), `--release` PASS (30), caps 0.01% / 0.00% |
 | Hand-off views of each revision: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, SDC for `func` and `shift` | `make handoff`, `make handoff-eco` (`build/handoff/base`, `build/handoff/eco`) | read back by `make handoff-check` and `make handoff-check-eco`, every corner |
 | Clock latency of each revision at each corner | `make clock-latency`, `make clock-latency-eco` | integration notes, section 2 |
-| Sign-off figures of the three designs | `runs/signoff.csv` | written by run 24's `--record` |
+| Sign-off figures of the three designs | `runs/signoff.csv` at fcc2502 | written by run 24's `--record` |
 | Documents | `doc/` (specification, interface, integration notes, design review), `runs/` | -- |
 
 The findings of the release 1.0 review each have their run in records R11
@@ -270,8 +299,13 @@ items are those of the table below, rebuilt from the release commit.
   `decks.extra_rules = true` in a configuration outside the repository,
   all six parts passed on run 22's base GDS and on run 24's base and ECO
   GDS files, LU.c and LU.c1 after 224 to 278 minutes (records R11 and
-  R12). They were not run on run 25's GDS files, which carry the decap
-  cells.
+  R12). On run 26's filled GDS files, which carry the decap cells, every
+  front-end part passed, and the metal part failed the fill's own spacing
+  rules (MnFil.b on Metal2 to Metal5, TM1Fil.b on TopMetal1), which the
+  main rules do not hold. `scripts/fill.py` now takes out one piece of
+  each such pair and stops if one is left (record R20, section 4, design
+  review DR-35). The extra rules on the fixed fill: see the Release 1.2
+  section.
 - The decap cells hold 1.2 nF, sized to the clock network's own charge
   of 0.14 nC a cycle at 10% droop. `make droop` estimates the droop in
   each 40 um tile: on run 25's base 999 of 1,651 tiles are over 10%, and
@@ -298,12 +332,14 @@ items are those of the table below, rebuilt from the release commit.
   alone and stands in `signoff/pending`, so a revision with the density
   rules on reads `SIGNOFF OPEN`. Activ has 1 point of margin over its 35%
   minimum, since active fill fits only outside the cells (design review,
-  DR-34). The kit's extra DRC rules, which hold the fill's own width and
-  spacing rules, have not run on a filled GDS.
+  DR-34), raised to 2 points by the decap cells of the tile rule in run
+  29.
 - Two clean clones of one commit in different folders now give the same
   databases through the clock tree: the scan hook removed its tie cells in
   the order of their handles, which follow the heap layout, and synthesis
-  wrote the clone's path into its netlist (record R16). Whether detailed
+  wrote the clone's path into its netlist (record R16). Run 29, a third
+  clean clone at another path and at 8 threads, repeated their databases
+  through the clock tree (record R20, section 2). Whether detailed
   routing repeats itself on equal databases was not shown.
 - Placement's slack repeats for the same RTL, scripts and thread count
   (run 18 and trial 18 both read -0.111 ns placed). The placed slack of runs
