@@ -180,9 +180,10 @@ deck's. Setup is at the slow corner in `func`, at 7.5 ns for the base and
 | Extra DRC rules | every part clean | LU.a, LU.c, LU.d clean; NW.a, LU.d1 and metal parts stopped for memory (record R20) | not run |
 
 Every own layout check passed on both revisions (scan flush, four-state,
-routed floorplan and keep-out, TopMetal2, decap, ECO caps, fill timing,
-each with its bad-input run failing as it must). `make handoff` and `make handoff-eco` wrote both revisions'
-views, with the filled GDS and the filled SPEF beside the plain one, and
+routed floorplan and keep-out, TopMetal2, decap, ECO caps, fill timing),
+and the labelled bad-input calls of `make fill-timing`, `make eco-caps`
+and `make handoff-check` failed as they must. `make handoff` and `make
+handoff-eco` wrote both revisions' views, with the filled GDS and the filled SPEF beside the plain one, and
 `make handoff-check` and `make handoff-check-eco` read them back within
 tolerance at every corner (358 port figures each). `make clock-latency`
 wrote the base's latency table: `clk_core` registers arrive between
@@ -311,9 +312,10 @@ items are those of the table below, rebuilt from the release commit.
   each 40 um tile: on run 25's base 999 of 1,651 tiles are over 10%, and
   14.5% over the whole block (design review, DR-22). The decap hook now
   adds cells to such tiles, 0.617 nF more on run 25's global routes, and
-  774 tiles stay over 10% for lack of room (record R18). That hook was
-  routed in run 28 up to the finish stage's repair (0 router markers,
-  setup 0.021 ns under run 25's there) and is not signed off.
+  774 tiles stay over 10% for lack of room (record R18). Run 29 carried
+  the tile rule through sign-off (55,845 cells, 1.817 nF): every check
+  but TM2.c passed, M1.b included, and the ECO rounds found room for
+  their changes. The droop estimate was not run on that layout.
 - The first ECO round alone lost 0.075 ns in routing on run 25 because
   the round left a buffer one row off after taking back a trial move
   (record R15). The round now sets orientation before location and stops
