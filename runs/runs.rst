@@ -72,7 +72,7 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 27     base      closed      +0.301    0         +0.033    0         0      1.43        R19
 28     base      repaired    +0.307    --        +0.030    0         0      1.43        R18
 29     base      sign-off    +0.322    0         +0.031    0         0      1.43        R20
-29     eco1      filled      +0.122    --        +0.035    0         --     1.43        R20
+29     eco1      sign-off    +0.186    0         +0.031    0         0      1.43        R20
 29     eco       sign-off    +0.186    0         +0.031    0         0      1.43        R20
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
@@ -137,5 +137,3 @@ through the closing round, then, after the extra rules had found a fault
 in the fill, the fill and every later stage at commit 08d1829, with
 sign-off's figures on wires without fill; sign-off leaves only TM2.c open
 on each revision, and the DRC column counts no other rule (record R20).
-Its ``eco1`` row gives the own timing on the round's filled wires, since
-that round's sign-off had not finished when the table was written.

@@ -79,10 +79,8 @@ caps). Its first ECO round alone gave `SIGNOFF PASS
 whitchurch_fdc_eco_round1` (29 checks, +0.072 ns, five cells resized
 and one moved). `make handoff`, `make handoff-eco` and both read-back
 checks passed on run 25's layouts. `runs/signoff.csv` now holds run 29's
-figures of the base and the ECO revision (written by its `--record`, with
-the density rules on), and still run 25's of the first ECO round alone,
-whose run 29 sign-off had not finished. Run 25's figures stand in it at
-commit 4b55c14 and run 24's at commit 2f867cc.
+figures (written by its `--record`, with the density rules on). Run 25's
+stand in it at commit 4b55c14 and run 24's at commit 2f867cc.
 
 Targets against measured results follow. Both columns are sign-off's
 figures from run 24 at commit fcc2502 (record R12 gives the detail).
@@ -174,7 +172,7 @@ deck's. Setup is at the slow corner in `func`, at 7.5 ns for the base and
 | Clock skew, slow | 0.733 ns | 0.746 ns | 0.747 ns |
 | Placed instances | 96,469 | 96,442 | 96,442 |
 | ECO changes (caps 4% and 2%) | 7 resized, 5 moved | -- | 5 resized, 5 moved (0.01%, 0.00%) |
-| First ECO round alone | +0.144 ns, PASS | -- | 5 resized, 3 moved, filled +0.122 ns; sign-off not finished (record R20) |
+| First ECO round alone | +0.144 ns, PASS | -- | +0.186 ns (filled +0.122), SIGNOFF OPEN (28 passed, TM2.c only) |
 | Sign-off verdict | PASS / PASS | SIGNOFF OPEN (27 passed, TM2.c only) | SIGNOFF OPEN (28 passed, TM2.c only) |
 | `--release` | PASS / PASS | SIGNOFF FAIL (28 passed, TM2.c only) | SIGNOFF FAIL (29 passed, TM2.c only) |
 | Extra DRC rules | every part clean | LU.a, LU.c, LU.d clean; NW.a, LU.d1 and metal parts stopped for memory (record R20) | not run |
