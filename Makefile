@@ -537,25 +537,36 @@ signoff: fill feed-points
 	    test $$checks -eq 0 && test $$verdict -eq 0 && test $$eco_verdict -eq 0
 
 # Each ECO round is signed off: both rounds together here, and the first
-# alone by signoff-eco-round1 in its own variant folder.
+# alone by signoff-eco-round1 in its own variant folder. The three jobs run
+# side by side, each with its own log.
 signoff-eco: fill-eco
-	$(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CORE_PERIOD=7.25 CHECKS_OUT=build/checks/eco; \
-	    checks=$$?; \
+	$(MAKE) --no-print-directory -k layout-checks eco-caps FINAL=$(ECO_RESULTS) CORE_PERIOD=7.25 CHECKS_OUT=build/checks/eco \
+	        > build/layout_checks_eco.log 2>&1 & \
+	    checks_run=$$!; \
 	    signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
-	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco; \
-	    verdict=$$?; \
-	    $(MAKE) --no-print-directory signoff-eco-round1; \
-	    round1=$$?; \
+	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) --out build/signoff/whitchurch_fdc_eco \
+	        > build/signoff_eco_run.log 2>&1 & \
+	    eco_run=$$!; \
+	    $(MAKE) --no-print-directory signoff-eco-round1 > build/signoff_eco_round1.log 2>&1 & \
+	    round1_run=$$!; \
+	    wait $$checks_run; checks=$$?; \
+	    wait $$eco_run; verdict=$$?; \
+	    wait $$round1_run; round1=$$?; \
+	    grep -h -E "^(PASS|FAIL)" build/layout_checks_eco.log; \
+	    tail -n 1 build/signoff_eco_run.log build/signoff_eco_round1.log; \
 	    test $$checks -eq 0 && test $$verdict -eq 0 && test $$round1 -eq 0
 
 signoff-eco-round1: fill-eco-round1
-	$(MAKE) --no-print-directory -k layout-checks FINAL=$(ECO1_RESULTS) CORE_PERIOD=7.25 CHECKS_OUT=build/checks/eco_round1; \
-	    checks=$$?; \
+	$(MAKE) --no-print-directory -k layout-checks FINAL=$(ECO1_RESULTS) CORE_PERIOD=7.25 CHECKS_OUT=build/checks/eco_round1 \
+	        > build/layout_checks_eco_round1.log 2>&1 & \
+	    checks_run=$$!; \
 	    python3 scripts/check_eco_caps.py $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb; \
 	    caps=$$?; \
 	    signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) -D base=$(patsubst $(CURDIR)/%,%,$(RESULTS)) \
 	        -D results=$(patsubst $(CURDIR)/%,%,$(ECO1_RESULTS)) --out build/signoff/whitchurch_fdc_eco_round1; \
 	    verdict=$$?; \
+	    wait $$checks_run; checks=$$?; \
+	    grep -h -E "^(PASS|FAIL)" build/layout_checks_eco_round1.log; \
 	    test $$checks -eq 0 && test $$caps -eq 0 && test $$verdict -eq 0
 
 # The README's picture of the routed design, doc/images/routed.png, is a copy
