@@ -96,7 +96,8 @@ DR-22   serious   The decap budget counts the tree's 0.14 nC a cycle     The dec
                   clock gate enabled) against 1.200 nF of decap and      square: 19,011 cells (0.617 nF) on run 25's global
                   0.732 nF of idle logic, a droop of 14.5% over the      routes, leaving 774 tiles over 10% and 11.0% over
                   block, with 999 of 1,651 tiles of 40 um over 10%.      the block, since the worst tiles have no gaps.
-                                                                         Open.
+                                                                         Routed in run 29: 805 tiles over 10%, 11.0% over
+                                                                         the block (R21). Open.
 DR-23   serious   The decap cells are of class CORE SPACER, and          The stages after routing delete the plain fill by   ``check-routed`` (decap count and
                   ``remove_fillers`` deletes every such instance that    its cells' names (``remove_fill_cells``) and never  fixed status) on both revisions, run
                   is not LOCKED: three FIRM, PLACED and LOCKED decaps    call ``remove_fillers``.                            25
@@ -144,9 +145,9 @@ DR-34   minor     Activ fill fits only in the core's margin and the      Listed.
                   gaps at the macros, which gives about 36.3% at most    9.4) add Activ inside the rows if the margin falls  run 26
                   against a 35% minimum.                                 short.
 DR-35   serious   Each polygon of the free area gets its own fill        The smaller piece of each pair under the filler     extra DRC rules on run 26 (record
-                  origin, so pieces across a blocked strip narrower      space is taken out, and ``scripts/fill.py`` stops   R20, section 4); the script's own
-                  than the fill space, or across a corner, stand         if a pair is left. Found by the kit's extra rules   pair count on every layer
-                  closer than the filler space: 133, 117, 21 and 7       on run 26, which sign-off's main rules pass.
+                  origin, so pieces across a blocked strip narrower      space is taken out, and ``scripts/fill.py`` stops   R20, section 4) and, clean, on run
+                  than the fill space, or across a corner, stand         if a pair is left. Found by the kit's extra rules   29's two revisions (R21); the
+                  closer than the filler space: 133, 117, 21 and 7       on run 26, which sign-off's main rules pass.        script's own pair count
                   MnFil.b markers on Metal2 to Metal5 and 440
                   TM1Fil.b on run 26.
 

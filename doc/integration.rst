@@ -31,7 +31,7 @@ the chip fills Activ, GatPoly and Metal1 to Metal3 itself, since the block
 draws nothing there. Metal4, Metal5 and TopMetal1 are already filled over
 the keep-out, and the LEF blocks them. TopMetal2 is the chip's, and the
 block's TopMetal2 density (TM2.c, 25% minimum) is met only by the chip's
-grid and fill over it. The global densities of the filled base of run 29
+grid and fill over it. The global densities of the filled base of runs 29 and 30
 are given in the table below.
 
 =========  ===========  ===========  ==========
@@ -50,7 +50,7 @@ TopMetal2  0            0            25 to 70
 
 The block's timing views and plain SPEF leave the fill out, as sign-off
 does. With the fill extracted as grounded metal, which bounds what floating
-fill can add, the base of run 29 keeps +0.250 ns of setup at 7.5 ns
+fill can add, the base of runs 29 and 30 keeps +0.250 ns of setup at 7.5 ns
 (against +0.322 ns without fill) and the faster revision +0.122 ns at
 7.25 ns (+0.186 ns). Hold at the fast corner does not get worse (+0.035
 against +0.031 ns). The filled

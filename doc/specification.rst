@@ -461,7 +461,7 @@ TopMetal2 outside the process monitor's keep-out. The fill is drawn into the top
 and the database itself holds none. The rules and the fill are given in
 the table below. Densities are over the die (4,258,128 um2), drawn shapes
 and the macros' own layout included, as the kit's density deck reads them
-on run 29's base. No 800 um window breaks its limits. The lowest are
+on run 29's base, which run 30 repeated. No 800 um window breaks its limits. The lowest are
 30.5% on Activ, in the window that holds the keep-out, and 26.3% on
 Metal4.
 

@@ -74,6 +74,9 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 29     base      sign-off    +0.322    0         +0.031    0         0      1.43        R20
 29     eco1      sign-off    +0.186    0         +0.031    0         0      1.43        R20
 29     eco       sign-off    +0.186    0         +0.031    0         0      1.43        R20
+30     base      sign-off    +0.322    0         +0.031    0         0      1.43        R21
+30     eco1      sign-off    +0.186    0         +0.031    0         0      1.43        R21
+30     eco       sign-off    +0.186    0         +0.031    0         0      1.43        R21
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -136,4 +139,8 @@ the release build of release 1.2: a clean clone of commit 4b55c14 built
 through the closing round, then, after the extra rules had found a fault
 in the fill, the fill and every later stage at commit 08d1829, with
 sign-off's figures on wires without fill; sign-off leaves only TM2.c open
-on each revision, and the DRC column counts no other rule (record R20).
+on each revision, and the DRC column counts no other rule (record R20). Run 30
+is the release build of release 1.2 from one commit, d7f77a4: one ``make
+signoff`` from a clean clone, whose placed, routed and final databases
+and fill equal run 29's byte for byte, with the same sign-off figures
+(record R21).

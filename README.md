@@ -16,7 +16,8 @@ updates take effect at a programmed sample count.
 ![Routed layout](doc/images/routed.png)
 
 The picture (drawn by `make picture-routed`) shows the routed base of run
-29, release 1.2's layout with the decap cells: the eight SRAMs in four rows
+29, whose final database run 30 repeated byte for byte, release 1.2's
+layout with the decap cells: the eight SRAMs in four rows
 on the west side, each lane's memory logic and read registers along its
 row's pins, the Farrow and rotator stages between the rows and the east
 column, the combiner and command port in the east column, and the empty
@@ -27,13 +28,15 @@ fill is drawn only into the GDS and is not shown.
 
 Release 1.1 (below) is the released, signed-off layout. Release 1.2, the
 block filled to the kit's density rules with the decap cells, was built
-by run 29 (record R20) and is not released: with the density rules on,
-sign-off passes every check on both revisions but TM2.c (TopMetal2
-density), which the block cannot meet because TopMetal2 is the chip's,
-so both read `SIGNOFF OPEN` and `--release` fails on that rule alone.
-Run 29 is also not one `make signoff` of a single commit: it is a clean
-clone of 4b55c14 up to the closing round and of 08d1829 from the fill on,
-after the kit's extra rules found a fault in the fill during the run.
+by run 30 (record R21), one `make signoff SIGNOFF_ARGS=--record CORES=8`
+from a clean clone of commit d7f77a4 with an empty build folder and an
+empty HOME, and is not released: with the density rules on, sign-off
+passes every check on both revisions but TM2.c (TopMetal2 density),
+which the block cannot meet because TopMetal2 is the chip's, so both
+read `SIGNOFF OPEN` and `--release` fails on that rule alone. Run 30's
+placed, routed and final databases of both revisions and their fill
+equal those of run 29 (record R20) byte for byte, and so do its sign-off
+figures.
 
 Release 1.1 is commit fcc2502: release 1.0's design with a clock tree
 sized for power. Both revisions are **signed off** on run 24, one `make
@@ -78,9 +81,10 @@ SIGNOFF_ARGS=--record CORES=8`. Its base gave `SIGNOFF PASS whitchurch_fdc`
 caps). Its first ECO round alone gave `SIGNOFF PASS
 whitchurch_fdc_eco_round1` (29 checks, +0.072 ns, five cells resized
 and one moved). `make handoff`, `make handoff-eco` and both read-back
-checks passed on run 25's layouts. `runs/signoff.csv` now holds run 29's
-figures (written by its `--record`, with the density rules on). Run 25's
-stand in it at commit 4b55c14 and run 24's at commit 2f867cc.
+checks passed on run 25's layouts. `runs/signoff.csv` holds run 29's
+figures (written by its `--record`, with the density rules on), which
+run 30's `--record` wrote again unchanged. Run 25's stand in it at commit
+4b55c14 and run 24's at commit 2f867cc.
 
 Targets against measured results follow. Both columns are sign-off's
 figures from run 24 at commit fcc2502 (record R12 gives the detail).
@@ -125,13 +129,12 @@ routed floorplan and keep-out, TopMetal2, ECO caps).
 
 Open: on release 1.1, nothing that sign-off or its release bars judge.
 With the density rules on (release 1.2), TM2.c stands in
-`signoff/pending`. Not closed: the tree's skew (0.73 ns against release
-1.0's 0.44 ns), the droop in the tiles that have no room for decap cells
-(design review, DR-22), one `make signoff` of a single commit with the
-fixed fill, and the kit's extra DRC rules on a GDS with the fixed fill.
-The weaknesses below are known and stay listed.
+`signoff/pending`. Not closed: the tree's skew (0.75 ns against release
+1.0's 0.44 ns; the rebalanced tree was routed but not signed off), and
+the droop in the tiles that have no room for decap cells (design review,
+DR-22). The weaknesses below are known and stay listed.
 
-## Release 1.2 (in progress)
+## Release 1.2 (built, not signed off)
 
 Release 1.2 fills the block to the kit's density rules inside its outline
 and ships the decap cells, with the hook's tile rule (specification,
@@ -149,15 +152,16 @@ TM2.c (TopMetal2 at least 25%) cannot pass on a block that draws nothing
 on TopMetal2, which belongs to the chip, so that one rule stands in
 `signoff/pending`.
 
-Run 29 (record R20) is `make signoff SIGNOFF_ARGS=--record CORES=8` from
-a clean clone with an empty build folder and an empty HOME: commit 4b55c14
-up to the closing round, then 08d1829 from the fill on. The table below
-sets release 1.1 against it. Densities are `make density-windows`
+Run 30 (record R21) is `make signoff SIGNOFF_ARGS=--record CORES=8` from
+a clean clone of commit d7f77a4 with an empty build folder and an empty
+HOME. It repeated run 29 (record R20), which had been built from two
+commits, in its placed, routed and final databases and in every
+sign-off figure. The table below sets release 1.1 against it. Densities are `make density-windows`
 figures (global, and lowest 800 um window), whose globals equal the kit
 deck's. Setup is at the slow corner in `func`, at 7.5 ns for the base and
 7.25 ns for the ECO revision.
 
-| Figure | Release 1.1 (run 24, fcc2502) | Release 1.2 base (run 29) | Release 1.2 ECO revision (run 29) |
+| Figure | Release 1.1 (run 24, fcc2502) | Release 1.2 base (run 30, d7f77a4) | Release 1.2 ECO revision (run 30, d7f77a4) |
 |---|---|---|---|
 | Decap cells | none | 55,845 cells, 1.817 nF | the same |
 | Activ, GatPoly (%) | 29.5 / 24.5, 17.9 / 15.2 | 37.0 / 30.5, 20.3 / 17.3 | 37.0 / 30.5, 20.3 / 17.3 |
@@ -175,7 +179,7 @@ deck's. Setup is at the slow corner in `func`, at 7.5 ns for the base and
 | First ECO round alone | +0.144 ns, PASS | -- | +0.186 ns (filled +0.122), SIGNOFF OPEN (28 passed, TM2.c only) |
 | Sign-off verdict | PASS / PASS | SIGNOFF OPEN (27 passed, TM2.c only) | SIGNOFF OPEN (28 passed, TM2.c only) |
 | `--release` | PASS / PASS | SIGNOFF FAIL (28 passed, TM2.c only) | SIGNOFF FAIL (29 passed, TM2.c only) |
-| Extra DRC rules | every part clean | LU.a, LU.c, LU.d clean; NW.a, LU.d1 and metal parts stopped for memory (record R20) | not run |
+| Extra DRC rules | every part clean | every part clean (run 29's GDS, equal fill, record R21) | every part clean (run 29's GDS, record R21) |
 
 Every own layout check passed on both revisions (scan flush, four-state,
 routed floorplan and keep-out, TopMetal2, decap, ECO caps, fill timing),
@@ -193,10 +197,10 @@ Metal2 to Metal5 and TopMetal1 (MnFil.b, TM1Fil.b), which the main rules
 do not hold. Every front-end part passed. The fix takes out the smaller
 piece of each such pair, which the script's own Euclidean check finds in
 the same numbers as the deck (133 on Metal2, 440 on TopMetal1), and
-stops if one is left (record R20, section 4). On run 29's base the
-extra rules were started on the fixed fill, and the kernel stopped the
-run for memory during the release's own sign-off runs, after LU.a, LU.c
-and LU.d had passed. The metal part has not run on the fixed fill.
+stops if one is left (record R20, section 4). On run 29's filled GDS
+files of both revisions, whose fill boxes and final databases run 30
+repeated, every part of the extra rules found nothing, MnFil.b and
+TM1Fil.b included (record R21, section 3).
 
 ## Release 1.1
 
@@ -303,8 +307,8 @@ items are those of the table below, rebuilt from the release commit.
   rules (MnFil.b on Metal2 to Metal5, TM1Fil.b on TopMetal1), which the
   main rules do not hold. `scripts/fill.py` now takes out one piece of
   each such pair and stops if one is left (record R20, section 4, design
-  review DR-35). The extra rules on the fixed fill: see the Release 1.2
-  section.
+  review DR-35). With the fixed fill, every part passed on run 29's
+  filled GDS files of both revisions (record R21, section 3).
 - The decap cells hold 1.2 nF, sized to the clock network's own charge
   of 0.14 nC a cycle at 10% droop. `make droop` estimates the droop in
   each 40 um tile: on run 25's base 999 of 1,651 tiles are over 10%, and
@@ -313,7 +317,8 @@ items are those of the table below, rebuilt from the release commit.
   774 tiles stay over 10% for lack of room (record R18). Run 29 carried
   the tile rule through sign-off (55,845 cells, 1.817 nF): every check
   but TM2.c passed, M1.b included, and the ECO rounds found room for
-  their changes. The droop estimate was not run on that layout.
+  their changes. On its routed base the estimate finds 805 tiles over
+  10%, and 11.0% over the whole block (record R21, section 4).
 - The first ECO round alone lost 0.075 ns in routing on run 25 because
   the round left a buffer one row off after taking back a trial move
   (record R15). The round now sets orientation before location and stops
@@ -339,8 +344,10 @@ items are those of the table below, rebuilt from the release commit.
   the order of their handles, which follow the heap layout, and synthesis
   wrote the clone's path into its netlist (record R16). Run 29, a third
   clean clone at another path and at 8 threads, repeated their databases
-  through the clock tree (record R20, section 2). Whether detailed
-  routing repeats itself on equal databases was not shown.
+  through the clock tree (record R20, section 2). Run 30, a fourth,
+  repeated run 29's routed and final databases and fill byte for byte;
+  only its global-route database differed in its bytes, with equal DEF
+  and route guides (record R21, section 2).
 - Placement's slack repeats for the same RTL, scripts and thread count
   (run 18 and trial 18 both read -0.111 ns placed). The placed slack of runs
   13 (-0.140 ns) and 15 (-0.581 ns) differed because their scripts did; which
@@ -417,15 +424,16 @@ two flow runs. Later commits change only the tree stage's hook list and
 settings (a hook left off), which CI does not run, and documents.
 
 `make signoff` rebuilds everything from a clean checkout: the base through
-the repair stage and two closing timing rounds to GDS (100 minutes of flow
-on 8 cores in run 20) and its fill (`make fill`, about 15 minutes), then,
+the repair stage and two closing timing rounds to GDS (2 h 41 min of flow
+on 8 cores in run 30) and its fill (`make fill`, about 6 minutes), then,
 side by side, the base's own layout checks and
-whole `signoff run` (about 17 minutes) and the ECO revision (two ECO rounds
-on the routed base, about 21 minutes, then its layout checks with `FINAL`
-naming its results, which include `make fill-timing` on the filled
-wires, the caps check `make eco-caps`, its own `signoff
-run`, and then `make signoff-eco-round1`, which builds and signs off the
-first ECO round alone, about 30 minutes more). `SIGNOFF_ARGS=--record`
+whole `signoff run` (about 27 minutes) and the ECO revision (two ECO rounds
+on the routed base, about 26 minutes, and its fill). Then three jobs run
+side by side: the ECO revision's layout checks with `FINAL` naming its
+results, which include `make fill-timing` on the filled wires, and the
+caps check `make eco-caps`; its own `signoff run`; and `make
+signoff-eco-round1`, which builds and signs off the first ECO round
+alone. Run 30 took 4 h 15 min in all. `SIGNOFF_ARGS=--record`
 passes `--record` to every sign-off run. Its
 failures are the next work. `make handoff` writes the base's hand-off views
 (the filled GDS, LEF, late and early Liberty, plain and filled SPEF for each corner, netlist, an SDC for each mode)
