@@ -138,7 +138,7 @@ DR-22). The weaknesses below are known and stay listed.
 
 Release 1.2 fills the block to the kit's density rules inside its outline
 and ships the decap cells, with the hook's tile rule (specification,
-sections 9.4 and 9.6; records R14, R18 and R20). The fill is drawn into
+sections 9.4 and 9.6; records R14, R18, R20 and R21). The fill is drawn into
 each revision's GDS by `scripts/fill.py` after its final database (`make
 fill`, `make fill-eco`), clear of the clock nets and of the nets within
 0.5 ns of setup at 7.25 ns, and no two pieces stand closer than the kit's
