@@ -225,7 +225,63 @@ estimate found are tiles near 10% whose charge or idle logic the
 finishing repair changed. Design review DR-22 stays open for the tiles
 without room.
 
-5 Not run
+5 Rebalanced tree through sign-off (G4)
+=======================================
+
+Run 31 takes run 30's placement (its synthesis, floorplan and placement
+files and stamps, copied into a clean clone of d7f77a4) and builds the
+tree stage again with ``FDC_TREE_FIX = solo regroup bigleaf chains`` on
+make's command line, so that the rebalancing hook of record R19 runs,
+then every later stage of the base with 6 threads, its fill, ``make
+fill-timing`` and sign-off. The hook wrote the lines of record R19
+(43 leaves added, 41 moved, 69 made ``buf_8``, 45 delay buffers out, 41
+in shared chains), global routing had no overflow and the detailed
+router ended with no violation. The finish stage was stopped once at
+17:40 to free memory for run 30 and started again at 18:30 from the
+routed database. Sign-off read one item open, TM2.c, as on run 30:
+
+.. code-block:: text
+
+   SIGNOFF OPEN whitchurch_fdc (not signed off): 28 passed; open: drc;
+     not applicable: lock, frozen, rebuilt, levels, faults
+
+The table below sets run 31's sign-off figures against run 30's base.
+
+===================================  ===========  ============
+Sign-off figure                      Run 30       Run 31
+===================================  ===========  ============
+Setup, func, slow (ns)               +0.322       +0.303
+Setup on grounded fill (own, ns)     +0.250       +0.239
+Hold, fast (ns)                      +0.031       +0.034
+Clock skew, slow (ns)                0.746        0.603
+Clock latency, slow (ns)             2.483        2.615
+Port-register skew (ns)              0.204        0.306
+Clock-pin slew, typical (ps)         87           92
+Workload power (mW)                  113.51       113.71
+Clock network power (mW)             22.19        22.46
+Static IR drop, worst rail           0.12%        0.12%
+===================================  ===========  ============
+
+The skew fell by 0.143 ns once signed off, as on the routed trial of
+record R19, and setup did not follow. The worst setup path of run 31
+runs from lane 3's tap register ``u_lane3/u_scheduler/taps[25]`` into
+the Farrow stage ``component[1].a1_stage[0][11]``: its launch and its
+capture clock both arrive 0.072 ns later than in run 30, so the clock
+does not cost the path anything. The loss lies in its data path, which
+the repair built differently on the new tree. The tap register, an
+``sg13g2_sdfrbpq_1``, drives 99 fF with a slew of 0.63 ns (0.79 ns to
+Q), and a ``buf_2`` fan-out buffer behind it drives 111 fF (0.56 ns).
+On run 30 the same endpoint has +0.610 ns. Lane 0's accumulator
+endpoints ``delay[37]`` to ``delay[44]`` lost 0.58 ns in the same way,
+with both clocks 0.21 ns later. Each endpoint's slack and each sink's
+arrival were read from sign-off's timing tables of both runs.
+
+The rebalanced tree is not adopted. It gains no setup margin, with or
+without fill, widens the port-register skew by 0.10 ns and costs 0.2 mW, and
+the skew it removes is not what limits the block. ``FDC_TREE_FIX``
+stays empty.
+
+6 Not run
 =========
 
 - TM2.c cannot pass on a block that draws nothing on TopMetal2, which

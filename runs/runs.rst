@@ -77,6 +77,7 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 30     base      sign-off    +0.322    0         +0.031    0         0      1.43        R21
 30     eco1      sign-off    +0.186    0         +0.031    0         0      1.43        R21
 30     eco       sign-off    +0.186    0         +0.031    0         0      1.43        R21
+31     base      sign-off    +0.303    0         +0.034    0         0      1.43        R21
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -143,4 +144,6 @@ on each revision, and the DRC column counts no other rule (record R20). Run 30
 is the release build of release 1.2 from one commit, d7f77a4: one ``make
 signoff`` from a clean clone, whose placed, routed and final databases
 and fill equal run 29's byte for byte, with the same sign-off figures
-(record R21).
+(record R21). Run 31 builds run 30's placement again from the clock tree
+with the rebalancing of record R19 switched on, through sign-off, which
+leaves only TM2.c open; the rebalancing was not adopted (record R21).

@@ -130,9 +130,9 @@ routed floorplan and keep-out, TopMetal2, ECO caps).
 Open: on release 1.1, nothing that sign-off or its release bars judge.
 With the density rules on (release 1.2), TM2.c stands in
 `signoff/pending`. Not closed: the tree's skew (0.75 ns against release
-1.0's 0.44 ns; the rebalanced tree was routed but not signed off), and
-the droop in the tiles that have no room for decap cells (design review,
-DR-22). The weaknesses below are known and stay listed.
+1.0's 0.44 ns; the rebalanced tree, signed off in run 31, cut it to
+0.60 ns but lost 0.019 ns of setup and was not adopted), and the droop
+in the tiles that have no room for decap cells (design review, DR-22). The weaknesses below are known and stay listed.
 
 ## Release 1.2 (built, not signed off)
 
@@ -363,8 +363,12 @@ items are those of the table below, rebuilt from the release commit.
   it. A rebalancing step after the builder (`flow/hooks/cts_rebalance.tcl`)
   was routed in run 27: it cut `clk_core`'s spread to 0.59 ns but lost
   0.029 ns of setup and widened `clk_cfg`'s spread from 0.38 to 0.52 ns,
-  so it stays switched off (record R19); run 27 was not signed off and
-  the path that lost was not traced.
+  so it stays switched off (record R19). Run 31 carried it through
+  sign-off on run 30's placement: skew 0.603 ns against 0.746, setup
+  +0.303 ns against +0.322 (filled +0.239 against +0.250), port-register
+  skew 0.306 ns against 0.204, 0.2 mW more. Its worst path loses in the
+  data path that the repair built, not in the clock (record R21,
+  section 5).
 - Release 1.0's clock skew across the register tree is 0.44 ns (run 19), most of it
   inside the ungated branch along the macro rows and inside each lane's
   path branch, and lane 1's accumulator branch arrives about 0.25 ns after
