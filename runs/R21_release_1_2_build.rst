@@ -204,17 +204,17 @@ The table below sets the routed estimate against run 25's routed base
 and against the hook's own placement estimate of record R18. All figures
 are estimates.
 
-=====================================  ============  ===============  ============
-Figure (estimate)                      Run 25        Tile rule,       Run 29
-                                       (routed)      placement        (routed)
-=====================================  ============  ===============  ============
-Decap capacitance                      1.200 nF      1.817 nF         1.817 nF
-Tiles over 10% (of 1,651)              999           774              805
-3 x 3 blocks over 10%                  1,177         710              745
-Tiles over 20%                         479           393              393
-Droop over the whole block             14.5%         11.0%            11.0%
-Worst tile                             1845% (30,17) 1072%            1915% (30,17)
-=====================================  ============  ===============  ============
+=====================================  ==============  ===============  ==============
+Figure (estimate)                      Run 25          Tile rule,       Run 29
+                                       (routed)        placement        (routed)
+=====================================  ==============  ===============  ==============
+Decap capacitance                      1.200 nF        1.817 nF         1.817 nF
+Tiles over 10% (of 1,651)              999             774              805
+3 x 3 blocks over 10%                  1,177           710              745
+Tiles over 20%                         479             393              393
+Droop over the whole block             14.5%           11.0%            11.0%
+Worst tile                             1845% (30,17)   1072%            1915% (30,17)
+=====================================  ==============  ===============  ==============
 
 The worst tiles are those of record R18, section 2: the strip of rows
 under lane 1's SRAMs in row 17, which holds tree buffers and almost no
