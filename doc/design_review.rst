@@ -69,11 +69,12 @@ DR-16   serious   The strobe fires and the done level rises and falls    Applied
                   can only report the update as dropped although the     config side keeps only pending and aborted.
                   lanes run on the new values.
 DR-17   serious   rst_core_n falling 1 ns before a clk_core edge         Both edges of each reset are sampled by a           bench ``test=livereset`` and the
-                  cleared m_axis_tvalid and m_axis_tdata through the     three-flop synchronizer. The ports close at the     port edge check in every run
-                  asynchronous reset, inside the mapper's 3.75 ns        second edge and the logic clears at the third, so   (commit 88b8250; on the RTL of
-                  window, so old and cleared bits could be taken with    every output changes on its own clock's edge and    d3c35e9 the test reports 20 edge
-                  TVALID high; rst_cfg_n did the same to rsp_* and       cmd_tready never completes a word into a parser     errors on cmd_tready, rsp_* and
-                  cmd_tready.                                            that is clearing (commit 60571bf).                  m_axis_*)
+                  cleared m_axis_tvalid and m_axis_tdata through the     three-flop synchronizer. ``cmd_tready`` closes at   port edge check in every run
+                  asynchronous reset, inside the mapper's 3.75 ns        the second edge, and the logic and the output       (commit 88b8250; on the RTL of
+                  window, so old and cleared bits could be taken with    ports clear at the third, so every output changes   d3c35e9 the test reports 20 edge
+                  TVALID high; rst_cfg_n did the same to rsp_* and       on its own clock's edge and ``cmd_tready`` never    errors on cmd_tready, rsp_* and
+                  cmd_tready.                                            completes a word into a parser that is clearing     m_axis_*)
+                                                                         (commit 60571bf).
 DR-18   minor     The clock tree plan of release 1.1 had 959 ``buf_4``   ``sg13g2_buf_16`` is no longer offered. The gated   sign-off ``electrical`` (fanout 8 on
                   leaves for about 8,400 sinks, so at least 736 pins     ``clk_cfg`` nets are built without clusters, so     clocks) and the tree report of
                   hang on other nodes, and one ``buf_16`` remained.      their ``buf_8`` nodes drive registers. Every node   ``scripts/clock_tree_report.tcl``

@@ -64,8 +64,9 @@ SPEF is handed off beside the plain one (section 5).
 from their own pins. Each reset is active low, may change at any time, and
 must be held for at least 160 ns with its clock running. The block samples
 assertion and release on its own clock edges, so its output ports change
-only on rising edges of their own clock, also when a reset falls: the ports
-close two edges and the logic clears three edges after the fall. Samples
+only on rising edges of their own clock, also when a reset falls:
+``cmd_tready`` closes two edges, and the logic and the output ports clear
+three edges, after the fall. Samples
 and commands offered in the first two edges are still taken.
 
 The chip's clock tree must balance the two blocks against the clock

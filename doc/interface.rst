@@ -129,9 +129,10 @@ Word    Bits        Field
 ---------------------
 
 A packet is malformed when its header has a wrong marker or parity, an
-unknown opcode, a count outside the range above, a reserved bit set, or an
+unknown opcode, a count outside the range above, a reserved bit set, an
 address range that leaves the register map or, for WRITE, holds a read-only
-register, or when TLAST comes before or after the packet's last word. A
+register, or, for ARM, an address other than 0, or when TLAST comes before
+or after the packet's last word. A
 malformed packet changes nothing and gets exactly one response, with status
 ERROR and no data words. After a malformed header the parser discards every
 word up to and including the next word with TLAST high; a malformed header
@@ -175,14 +176,19 @@ Code    Name              Meaning
                           or an ARM, is refused, and nothing changed
 ======  ================  ============================================================
 
-``rsp_tdata`` and ``rsp_tlast`` carry no meaning while ``rsp_tvalid`` is
-low. ``cmd_tready`` is low while a response is waiting for an earlier one, and
+The response header is offered from the edge that takes the word that
+decides it (the last word, a malformed header, or the word at which TLAST
+comes early or is missing), or, for a READ of a core register, within 12
+config cycles after that edge. ``rsp_tdata`` and ``rsp_tlast`` carry no
+meaning while ``rsp_tvalid`` is low. ``cmd_tready`` is low while a response is waiting for an earlier one, and
 while the config domain is in reset. No command is dropped. A command never
 waits for the core to respond, except that a READ of a core register waits
 for one status snapshot (section 4.3), which takes at most 12 config cycles.
 
 4 Register map
 ==============
+
+Unused bits of every register read as zero.
 
 4.1 Global registers
 --------------------
@@ -213,7 +219,9 @@ Addr     Name              Access  Domain    Content
 A READ whose range includes a core register takes one snapshot of all core
 registers, and all of its core words come from that snapshot. If the range
 includes FLAGS, the flags that the snapshot returns are cleared in the same
-core cycle as the capture, so no flag is lost or returned twice.
+core cycle as the capture, so no flag is lost or returned twice. A config
+register is read at the edge that takes the response word before it, so
+ARM_STATUS can change while a response waits.
 
 4.2 Lane shadow registers
 -------------------------
@@ -235,7 +243,7 @@ Offset  Name                Access  Content
 7       GAIN                RW      11:0 gain, unsigned; 16 enable
 ======  ==================  ======  ================================================
 
-Unused bits read as zero and are ignored on write. The formats are given in
+Unused bits are ignored on write. The formats are given in
 section 4 of the specification. After a config reset every shadow register
 reads zero.
 
@@ -272,16 +280,17 @@ is 2^47 or more, where A = 14 is the apply lead of the core. A late update is
 applied from the first sample count that the core can still reach, which is
 c + A + 1, and its outcome is applied late. An update is on time when N is at
 least c + A, and is then applied from y(N) exactly. The core sees the arm
-request within 3 config cycles plus 3 core cycles after the ARM response
-header is sent. An ARM whose apply count is at least 200 counts past the
-count that a READ of COUNT_LO returned, and which is sent within 1 us of that
-READ's response, is therefore on time.
+request within 3 config cycles plus 3 core cycles after the edge that takes
+the ARM's last word. An ARM whose apply count is at least 200 counts past
+the count that a READ of COUNT_LO returned, and whose last word is taken
+within 1 us of that READ's last word, is therefore on time.
 
 When the update is done, UPDATE_OUTCOME records applied or applied late and
 the count of outcomes rises by one. ARM_STATUS returns to idle once the
 core's done has crossed to the config side and the withdrawn request has
-crossed back. The outcome is recorded at most 4 core cycles after count N,
-and each crossing takes up to 4 config cycles plus 4 core cycles, so
+crossed back. The outcome is recorded at count N + 4 (for a late update, its
+first new sample plus 4), so a snapshot whose COUNT is N + 5 or more shows
+it. Each crossing takes up to 4 config cycles plus 4 core cycles, so
 ARM_STATUS reads idle by 36 core cycles after count N at 133.3 MHz and
 50 MHz. A READ of ARM_STATUS, a shadow WRITE or an ARM in that interval may
 still find the update pending.
@@ -333,6 +342,10 @@ Two READs of FLAGS                                 each flag event is returned b
                                                    reset are lost
 ARM accepted while the core's reset is still       OK, and ARM_STATUS then reads aborted
 crossing to the config domain
+ARM while an update is in flight and the core's    BUSY
+reset is still crossing
+Core reset after the apply strobe, before the      ARM_STATUS reads idle or aborted, and the lanes
+done has crossed                                   are reset either way
 =================================================  ==================================================
 
 6 Resets
@@ -340,9 +353,9 @@ crossing to the config domain
 
 Each reset input is sampled on the rising edges of its own clock, for
 assertion and release alike. Counting those edges after ``rst_core_n`` or
-``rst_cfg_n`` falls, the domain's ports close at edge 2 (``cmd_tready`` low)
-and its logic enters reset at edge 3, so every output port changes only on
-a rising edge of its own clock. Up to edge 3 the domain runs as before.
+``rst_cfg_n`` falls, ``cmd_tready`` closes at edge 2, and the logic and the
+output ports enter reset at edge 3, so every output port changes only on a
+rising edge of its own clock. Up to edge 3 the domain runs as before.
 After the reset rises, the logic and the ports leave reset at edge 3.
 Each reset must be held low for at least 160 ns (8 ``clk_cfg`` cycles). The
 effects of each reset alone are listed below.
@@ -367,7 +380,7 @@ Reset              Effect
 Edges of ``clk_cfg`` are numbered from the release as for the core. The
 first command word can be accepted at edge 4, as the first sample is at edge 4
 of ``clk_core`` (section 2.1). A command whose last word is taken at edge 1 or 2
-after ``rst_cfg_n`` falls takes effect, but its response is lost, and an ARM
-taken there may raise the arm request for one cycle and be applied as in
-section 5.2. The router must reset its own partial command and response
+after ``rst_cfg_n`` falls takes effect, and the words of its response that
+are not taken by edge 3 are lost. An ARM taken there may raise the arm
+request for one cycle and be applied as in section 5.2. The router must reset its own partial command and response
 packets with ``rst_cfg_n``.

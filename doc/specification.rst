@@ -95,9 +95,9 @@ rate change c   signed 32 bits, LSB 2^-64 sample per       held
 
 The limits are DMIN = 16 * 2^53 (16.0 samples), DMAX = 2032 * 2^53 (2,032.0
 samples) and RMAX = 2^58 - 1 (just under 2^-6 sample per sample). The sums
-are formed at full width before the clamp, so nothing wraps. A clamp of d(n)
-sets the lane's delay flag, and a clamp of r(n) sets its rate flag, when the
-lane is enabled for sample n. A value loaded by an update for N is clamped
+are formed at full width before the clamp, so nothing wraps. A clamp that
+produces d(n) sets the lane's delay flag, and one that produces r(n) its
+rate flag, when the lane is enabled for sample n. A value loaded by an update for N is clamped
 in the same way, and flagged when the newly loaded enable is set. A core
 reset sets d to 16.0 and r and c to zero.
 
@@ -207,8 +207,8 @@ The behaviour of each reset alone is given in the interface document,
 section 6. Each reset input is sampled by a three-flop synchronizer on its
 own clock (``fdc_reset_sync``), so that both assertion and release take
 effect on a clock edge. Counting the domain's rising edges after the input
-changes, the ports close at edge 2 and the logic enters reset at edge 3, and
-on release the logic and the ports come out of reset together at edge 3.
+changes, ``cmd_tready`` closes at edge 2 and the logic and the output ports
+enter reset at edge 3, and on release the logic and the ports come out of reset together at edge 3.
 The order keeps every output port register changing only on an edge of its
 own clock, and no port takes a transfer into logic that is clearing or not
 yet released. ``scan_mode`` bypasses the synchronizers. Each reset must be
