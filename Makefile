@@ -159,6 +159,11 @@ FILL_LAYERS := Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_INPUTS := scripts/fill.py scripts/fill_keepaway.tcl flow/hooks/extract_corners.tcl
 KLAYOUT     := klayout -b -r scripts/fill.py
 
+# The ECO fills also read the base's list of nets kept clear. It is named
+# by its path inside the checkout, so that a stamp does not depend on
+# where the checkout lies.
+KEEPAWAY_NETS := $(patsubst $(CURDIR)/%,%,$(RESULTS))/6_2_keepaway_nets.txt
+
 define fill_layout
 	FDC_KEEPAWAY_ODB=$(1)/6_final.odb FDC_KEEPAWAY_NETS=$(RESULTS)/6_2_keepaway_nets.txt $(2) \
 	FDC_KEEPAWAY_OUT=$(1)/6_2_keepaway.txt \
@@ -190,14 +195,14 @@ fill-layout-base:
 	$(call fill_layout,$(RESULTS),FDC_KEEPAWAY_SPEF=$(RESULTS)/6_2_unfilled_slow.spef)
 
 fill-eco: eco fill
-	$(STAGE) fill_eco eco "$(FILL_INPUTS) $(RESULTS)/6_2_keepaway_nets.txt" \
+	$(STAGE) fill_eco eco "$(FILL_INPUTS) $(KEEPAWAY_NETS)" \
 	    "$(ECO_RESULTS)/6_2_* $(ECO_RESULTS)/6_filled.gds" $(MAKE) --no-print-directory fill-layout-eco
 
 fill-layout-eco:
 	$(call fill_layout,$(ECO_RESULTS),)
 
 fill-eco-round1: eco-round1 fill
-	$(STAGE) fill_eco_round1 eco_round1 "$(FILL_INPUTS) $(RESULTS)/6_2_keepaway_nets.txt" \
+	$(STAGE) fill_eco_round1 eco_round1 "$(FILL_INPUTS) $(KEEPAWAY_NETS)" \
 	    "$(ECO1_RESULTS)/6_2_* $(ECO1_RESULTS)/6_filled.gds" $(MAKE) --no-print-directory fill-layout-eco-round1
 
 fill-layout-eco-round1:
@@ -447,7 +452,9 @@ handoff-eco: fill-eco
 # tolerances), into $(1)/readback.txt. Last, the check is run on a bad
 # input and must fail: the slow early view with the clock-to-output of
 # cmd_tready 0.5 ns later, near its late one. Its lines are labelled so
-# that its FAIL line is not read as a miss.
+# that its FAIL line is not read as a miss. A second bad input reads the
+# LEF without its footprint and with Metal2 over the keep-out, and must
+# fail on the Metal2 obstruction and in the placement trial.
 define handoff_readback
 	rm -rf $(1)/readback* $(1)/sdc_ports_* $(1)/defect
 	for mode in func shift; do \
@@ -483,6 +490,19 @@ define handoff_readback
 	    echo "handoff-check bad input: failed as expected, the check works"; \
 	else \
 	    echo "handoff-check bad input: FAIL, status $$status where 1 on cmd_tready output_min was expected"; \
+	    exit 1; \
+	fi
+	@echo "handoff-check bad input: the LEF without its footprint and with Metal2 over the keep-out, must fail"
+	@status=0; \
+	FDC_HANDOFF_DIR=$(1) FDC_HANDOFF_CORNER=typ FDC_SIGNOFF_TIMING=$(3) FDC_CORE_PERIOD=$(4) FDC_HANDOFF_DEFECT=keep_out \
+	    openroad -no_init -exit -threads $(CORES) scripts/handoff_readback.tcl \
+	    > $(1)/defect/readback_typ.log 2>&1 || status=$$?; \
+	grep -h -E '^handoff_readback: |^Error' $(1)/defect/readback_typ.log | sed 's/^/handoff-check bad input (expected): /'; \
+	if [ $$status -eq 1 ] && grep -q '^handoff_readback: FAIL lef: keep-out blocked on Metal2' $(1)/defect/readback_typ.log \
+	        && grep -q '^handoff_readback: FAIL lef: the chip cannot place a cell' $(1)/defect/readback_typ.log; then \
+	    echo "handoff-check bad input: failed as expected, the check works"; \
+	else \
+	    echo "handoff-check bad input: FAIL, status $$status where 1 on the keep-out was expected"; \
 	    exit 1; \
 	fi
 endef

@@ -258,15 +258,71 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_d
 # Abstract
 # ------------------------------------------------------------------------------
 
-# write_abstract_lef blocks each layer in use over the whole outline, the
-# keep-out included, but also over the TopMetal1 supply straps, where the
-# chip's TopMetal2 grid lands, and gives the pins no antenna areas. Its
-# text is mended for both.
+# write_abstract_lef blocks each layer in use over the whole outline and
+# gives the pins no antenna areas. Its text is mended in three ways. The
+# keep-out belongs to the chip on every layer up to Metal3, so those layers
+# and the footprint (OVERLAP shapes) leave it out, while Metal4 and above
+# stay blocked over it. TopMetal1 is left open over the supply straps,
+# where the chip's TopMetal2 grid lands. Each signal pin gets the antenna
+# areas of the cells on its net.
 write_abstract_lef -bloat_occupied_layers $out/whitchurch_fdc_abstract.lef
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set die   [$block getDieArea]
+
+# Keep-out, as the floorplan's Metal1 obstruction at the north-east corner
+set keep_out {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal1" && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {[llength $keep_out] != 1} {
+    error "handoff: [llength $keep_out] Metal1 obstructions at the north-east corner, where one keep-out was expected"
+}
+lassign [lindex $keep_out 0] keep_x0 keep_y0 keep_x1 keep_y1
+
+# Layers that the chip may draw on in the keep-out
+set open_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "OVERLAP"} {
+        continue
+    }
+    lappend open_layers [$layer getName]
+    if {[$layer getName] eq "Metal3"} {
+        break
+    }
+}
+
+# One obstruction less the keep-out, in up to four pieces
+proc outside_keep_out {x0 y0 x1 y1} {
+    lassign [list $::keep_x0 $::keep_y0 $::keep_x1 $::keep_y1] k0 l0 k1 l1
+    if {$x1 <= $k0 || $x0 >= $k1 || $y1 <= $l0 || $y0 >= $l1} {
+        return [list [list $x0 $y0 $x1 $y1]]
+    }
+    set pieces {}
+    if {$y0 < $l0} {
+        lappend pieces [list $x0 $y0 $x1 $l0]
+    }
+    if {$y1 > $l1} {
+        lappend pieces [list $x0 $l1 $x1 $y1]
+    }
+    set band0 [expr {max($y0, $l0)}]
+    set band1 [expr {min($y1, $l1)}]
+    if {$x0 < $k0} {
+        lappend pieces [list $x0 $band0 $k0 $band1]
+    }
+    if {$x1 > $k1} {
+        lappend pieces [list $k1 $band0 $x1 $band1]
+    }
+    return $pieces
+}
+
+proc rect_line {box} {
+    format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / $::units}}]
+}
 
 # Antenna areas of each cell pin in the kit
 set antenna [dict create]
@@ -329,9 +385,8 @@ set lef [open $out/whitchurch_fdc.lef w]
 set in_obstructions 0
 set layer ""
 while {[gets $raw line] >= 0} {
-    regexp {^\s+LAYER\s+(\S+)\s+;} $line -> layer
-    if {[regexp {^\s+OBS} $line]} {
-        set in_obstructions 1
+    if {$in_obstructions && [regexp {^\s+LAYER\s} $line] && ![regexp {^\s+LAYER\s+(\S+)\s+;$} $line -> layer]} {
+        error "handoff: obstruction layer line not understood: $line"
     }
     if {[regexp {^\s+END\s+(\S+)$} $line -> name] && [dict exists $pin_areas $name]} {
         dict for {kind area} [dict get $pin_areas $name] {
@@ -340,16 +395,35 @@ while {[gets $raw line] >= 0} {
             }
         }
     }
+    if {$in_obstructions && $layer in $open_layers && [regexp {^\s+POLYGON} $line]} {
+        error "handoff: $layer obstruction is a polygon, which the keep-out mend does not cut"
+    }
+    if {$in_obstructions && $layer in $open_layers && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+;} $line -> x0 y0 x1 y1]} {
+        foreach piece [outside_keep_out {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]] {
+            puts $lef [rect_line $piece]
+        }
+        continue
+    }
     if {$in_obstructions && $layer eq "TopMetal1" && [regexp {^\s+RECT} $line]} {
         continue
     }
     puts $lef $line
+    if {[regexp {^\s+OBS} $line]} {
+        set in_obstructions 1
+        puts $lef "    LAYER OVERLAP ;"
+        foreach box [outside_keep_out [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+            puts $lef [rect_line $box]
+        }
+    }
     if {$in_obstructions && [regexp {^\s+LAYER\s+TopMetal1\s+;} $line]} {
         foreach box $free {
-            puts $lef [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / $units}}]]
+            puts $lef [rect_line $box]
         }
     }
 }
 close $raw
 close $lef
+if {!$in_obstructions} {
+    error "handoff: the abstract has no obstructions to mend"
+}
 file delete $out/whitchurch_fdc_abstract.lef

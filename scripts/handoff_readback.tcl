@@ -8,9 +8,11 @@
 #   FDC_SIGNOFF_TIMING  sign-off's timing folder, whose func/CORNER/ holds
 #                       effective.sdc and sta.tsv
 #   FDC_CORE_PERIOD     7.25 for the ECO revision; the base's 7.5 without it
-#   FDC_HANDOFF_DEFECT  optional: an output whose early clock-to-output is
-#                       read 0.5 ns later than its view has it, a bad input
-#                       on which the check must fail
+#   FDC_HANDOFF_DEFECT  optional, a bad input on which the check must fail:
+#                       an output whose early clock-to-output is read 0.5 ns
+#                       later than its view has it, or keep_out (typical
+#                       corner), the LEF read without its footprint and with
+#                       Metal2 blocked over the whole outline
 #
 # Writes readback_CORNER.tsv, one row for each port figure, and
 # readback_CORNER.txt, the worst row of each figure, into the views folder
@@ -26,12 +28,45 @@ set failures {}
 set pvts [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 set signoff [file normalize $::env(FDC_SIGNOFF_TIMING)]/func/[dict get $pvts $corner]
 set early   $views/whitchurch_fdc_${corner}_early.lib
+set abstract $views/whitchurch_fdc.lef
 set report  $views
 
-# Bad input: the early view with one output's clock-to-output tables moved
-# 0.5 ns later. Status 2 if the output is not in the view, so that the
-# bad-input run cannot pass on a wrong defect.
-if {[info exists ::env(FDC_HANDOFF_DEFECT)]} {
+# Bad input: the LEF without its footprint and with Metal2 blocked over
+# the outline, as the abstract was before the keep-out was left to the
+# chip. Status 2 if there is nothing to edit.
+if {[info exists ::env(FDC_HANDOFF_DEFECT)] && $::env(FDC_HANDOFF_DEFECT) eq "keep_out"} {
+    set defect keep_out
+    set report $views/defect
+    file mkdir $report
+    set lef [open $abstract r]
+    set abstract $report/whitchurch_fdc.lef
+    set edited [open $abstract w]
+    set layer ""
+    set dropped 0
+    while {[gets $lef line] >= 0} {
+        regexp {^\s+LAYER\s+(\S+)\s+;} $line -> layer
+        regexp {^\s+SIZE\s+(\S+)\s+BY\s+(\S+)\s+;} $line -> size_x size_y
+        if {$layer eq "OVERLAP" && [regexp {^\s+(LAYER|RECT)\s} $line]} {
+            incr dropped
+            continue
+        }
+        puts $edited $line
+        if {[regexp {^\s+OBS} $line]} {
+            puts $edited "    LAYER Metal2 ;"
+            puts $edited "     RECT  0 0 $size_x $size_y ;"
+        }
+    }
+    close $lef
+    close $edited
+    if {$corner ne "typ" || !$dropped} {
+        puts "Error: keep_out needs the typical corner and a LEF with a footprint"
+        exit 2
+    }
+    puts "handoff_readback: bad input, LEF without its footprint and with Metal2 over the outline"
+} elseif {[info exists ::env(FDC_HANDOFF_DEFECT)]} {
+    # Bad input: the early view with one output's clock-to-output tables
+    # moved 0.5 ns later. Status 2 if the output is not in the view, so
+    # that the bad-input run cannot pass on a wrong defect.
     set defect $::env(FDC_HANDOFF_DEFECT)
     set report $views/defect
     file mkdir $report
@@ -66,7 +101,7 @@ if {[info exists ::env(FDC_HANDOFF_DEFECT)]} {
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $views/whitchurch_fdc.lef
+read_lef $abstract
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $pvts $corner].lib
 read_liberty -max $views/whitchurch_fdc_${corner}_late.lib
 read_liberty -min $early
@@ -132,15 +167,51 @@ if {$corner eq "typ"} {
         lappend failures "lef: no supply straps"
     }
 
-    # Obstructions
+    # Layers that the chip may draw on in the keep-out
+    set open_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "OVERLAP"} {
+            continue
+        }
+        lappend open_layers [$layer getName]
+        if {[$layer getName] eq "Metal3"} {
+            break
+        }
+    }
+    lassign $keepout k0 l0 k1 l1
+    proc in_keep_out {x0 y0 x1 y1} {
+        lassign $::keepout k0 l0 k1 l1
+        expr {$x0 < $k1 && $k0 < $x1 && $y0 < $l1 && $l0 < $y1}
+    }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer in $open_layers && [in_keep_out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                    lappend failures "lef: pin [$mterm getName] in the keep-out on $layer"
+                }
+            }
+        }
+    }
+
+    # Obstructions: open to the chip up to Metal3 in the keep-out, blocked
+    # above it where the block draws its straps and fill
     set covered {}
+    set blocked {}
+    set footprint {}
     foreach box [$master getObstructions] {
         set layer [[$box getTechLayer] getName]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
         if {$layer eq "TopMetal2"} {
             lappend failures "lef: obstruction on $layer"
         }
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-        lassign $keepout k0 l0 k1 l1
+        if {[[$box getTechLayer] getType] eq "OVERLAP"} {
+            lappend footprint [list $x0 $y0 $x1 $y1]
+            continue
+        }
+        if {$layer in $open_layers && [in_keep_out $x0 $y0 $x1 $y1]} {
+            lappend blocked $layer
+        }
         if {$x0 <= $k0 && $y0 <= $l0 && $x1 >= $k1 && $y1 >= $l1} {
             lappend covered $layer
         }
@@ -151,14 +222,99 @@ if {$corner eq "typ"} {
             }
         }
     }
-    foreach layer {Metal1 Metal2 Metal3} {
+    foreach layer [lsort -unique $blocked] {
+        lappend failures "lef: keep-out blocked on $layer"
+    }
+    foreach layer {Metal4 Metal5} {
         if {$layer ni $covered} {
-            lappend failures "lef: keep-out open on $layer"
+            lappend failures "lef: keep-out open on $layer, where the block draws"
         }
     }
 
+    # Footprint: the outline less the keep-out, in OVERLAP shapes that do
+    # not overlap each other
+    set area 0
+    foreach box $footprint {
+        lassign $box x0 y0 x1 y1
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+        if {[in_keep_out {*}$box]} {
+            lappend failures "lef: footprint covers the keep-out"
+        }
+        if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+            lappend failures "lef: footprint outside the outline"
+        }
+        foreach other $footprint {
+            lassign $other p0 q0 p1 q1
+            if {$other ne $box && $x0 < $p1 && $p0 < $x1 && $y0 < $q1 && $q0 < $y1} {
+                lappend failures "lef: footprint shapes overlap"
+            }
+        }
+    }
+    if {![llength $footprint]} {
+        lappend failures "lef: no footprint shape, so the whole outline is the block's"
+    } elseif {$area != $width * $height - ($k1 - $k0) * ($l1 - $l0)} {
+        lappend failures "lef: footprint is not the outline less the keep-out"
+    }
+
+    # Placement trial on a chip floorplan. The legalizer must keep a cell in
+    # each corner of the keep-out where it stands, and must move a cell that
+    # stands on the footprint just west of the keep-out, which shows that it
+    # sees the block. The cells go in R0 rows, as the kit's cells have no
+    # symmetry in x.
+    set margin 20000
+    initialize_floorplan -site CoreSite \
+        -die_area [list 0 0 [expr {($width + 4 * $margin) / $units}] [expr {($height + 4 * $margin) / $units}]] \
+        -core_area [list [expr {$margin / $units}] [expr {$margin / $units}] \
+            [expr {($width + 3 * $margin) / $units}] [expr {($height + 3 * $margin) / $units}]]
+    set top [ord::get_db_block]
+    lassign [[lindex [$top getRows] 0] getOrigin] row_x row_y
+    set site_width [[[lindex [$top getRows] 0] getSite] getWidth]
+    set block_inst [$top findInst u_fdc]
+    $block_inst setOrigin $row_x $row_y
+    $block_inst setPlacementStatus FIRM
+    set probe_master [[ord::get_db] findMaster sg13g2_inv_1]
+    set probe_width  [$probe_master getWidth]
+    set square [list [expr {$row_x + $k0}] [expr {$row_y + $l0}] [expr {$row_x + $k1}] [expr {$row_y + $l1}]]
+    set levels {}
+    foreach row [$top getRows] {
+        set box [$row getBBox]
+        if {[$row getOrient] eq "R0" && [$box yMin] >= [lindex $square 1] && [$box yMax] <= [lindex $square 3]} {
+            lappend levels [$box yMin]
+        }
+    }
+    set levels [lsort -integer $levels]
+    set left  [expr {$row_x + $site_width * int(ceil(double($k0) / $site_width))}]
+    set right [expr {$row_x + $site_width * int(floor(double($k1 - $probe_width) / $site_width))}]
+    set places [list $left [lindex $levels 0] $right [lindex $levels 0] $left [lindex $levels end] $right [lindex $levels end] \
+        [expr {$left - 4 * $site_width - $probe_width}] [lindex $levels 0]]
+    set probes {}
+    foreach {x y} $places {
+        set probe [odb::dbInst_create $top $probe_master keep_out_probe_[llength $probes]]
+        $probe setOrient R0
+        $probe setOrigin $x $y
+        $probe setPlacementStatus PLACED
+        lappend probes $probe
+    }
+    if {[llength $levels] < 2 || [catch {detailed_placement} message]} {
+        lappend failures "lef: placement trial did not run"
+    } else {
+        foreach probe [lrange $probes 0 3] {x y} [lrange $places 0 7] {
+            lassign [$probe getOrigin] px py
+            if {$px != $x || $py != $y} {
+                lappend failures "lef: the chip cannot place a cell at [expr {($x - $row_x) / $units}] [expr {($y - $row_y) / $units}] in the keep-out"
+            }
+        }
+        lassign [[lindex $probes 4] getOrigin] px py
+        if {$px == [lindex $places 8] && $py == [lindex $places 9]} {
+            lappend failures "lef: placement trial left a cell on the footprint"
+        }
+    }
+    foreach probe $probes {
+        odb::dbInst_destroy $probe
+    }
+
     # Antenna areas, read from the text
-    set lef [open $views/whitchurch_fdc.lef r]
+    set lef [open $abstract r]
     set pin ""
     while {[gets $lef line] >= 0} {
         if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} {
@@ -179,7 +335,7 @@ if {$corner eq "typ"} {
     }
     close $lef
     puts "handoff_readback: lef [llength [$master getMTerms]] pins, [llength $straps] supply straps,\
-          keep-out blocked on [lsort -unique $covered]"
+          keep-out covered on [lsort -unique $covered], [llength $footprint] footprint shapes"
 }
 set lef_failures [llength $failures]
 
@@ -442,7 +598,7 @@ foreach figure {setup hold output_max output_min} {
         [number $tolerance] [join [lsort -decreasing $tally] ", "]]
 }
 if {$corner eq "typ"} {
-    set verdict "pins on their edges, supply straps open, keep-out blocked, antenna areas present"
+    set verdict "pins on their edges, supply straps open, keep-out open to the chip up to Metal3, antenna areas present"
     if {$lef_failures} {
         set verdict "fail, $lef_failures findings"
     }
