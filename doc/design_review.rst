@@ -133,11 +133,12 @@ DR-30   serious   Sign-off extracts the database, which holds no fill,   The ECO
 DR-31   serious   The keep-away bands beside about 5,000 nets take fill  The planned totals are replaced by the measured     density figures of ``make fill``,
                   from Metal2 and Metal3, whose margin over 35% is       ones, keep-away included, and Metal2 and Metal3     run 26
                   about 2 points.                                        take bars in narrow gaps.
-DR-32   serious   Activ and Metal1 to Metal3 stay empty over the keep-   The integration notes say that the chip fills the   integration notes, section 1
-                  out (17.7% of the 800 um window at the corner), and    keep-out around its monitor on Activ and Metal1 to
-                  the notes told the chip that it need fill nothing      Metal3. The LEF already blocks Metal1 to Metal5
-                  over the block.                                        and TopMetal1 between the straps over the whole
-                                                                         outline.
+DR-32   serious   Activ and Metal1 to Metal3 stay empty over the keep-   The integration notes say that the chip places its  integration notes, section 1, and
+                  out (17.7% of the 800 um window at the corner), and    monitor in the keep-out and fills around it on      ``make handoff-check`` (LEF)
+                  the notes told the chip that it need fill nothing      Activ, GatPoly and Metal1 to Metal3, which the LEF
+                  over the block.                                        and its footprint leave open to the chip. Metal4,
+                                                                         Metal5 and TopMetal1 between the straps stay
+                                                                         blocked over the whole outline.
 DR-33   minor     The specification gives run 13's die (2,523.36 x       Section 9.1 gives the frozen outline's figures.     ``check-floorplan``
                   1,682.10 um) as the frozen outline, where the frozen
                   database and the density deck use 2,525.76 x 1,685.88

@@ -8,7 +8,9 @@ Whitchurch-FDC integration notes
 =======================
 
 The chip holds two instances of Whitchurch-FDC, one per polarization. Each is
-a hard block with its pins on three edges, as the table below shows.
+a hard block with its pins on three edges, as the table below shows. Every
+figure in these notes is of the layout that is handed off, release 1.2,
+whose final databases runs 29, 30 and 32 built alike.
 
 =======  ===========================================================
 Edge     Ports
@@ -19,8 +21,13 @@ south    command and response streams, clocks, resets and scan
 =======  ===========================================================
 
 The square at the block's north-east corner, one fifth of its height on a
-side, is kept free of cells and of Metal1 to Metal3 for the chip's process
-monitor. The chip routes nothing on Metal1 to Metal3 there either.
+side (337.176 um), holds the chip's process monitor. The block has no cells
+and no shapes on any layer up to Metal3 in it. The chip places the
+monitor's cells there, draws them and their wires on every layer up to
+Metal3, and reaches them on Metal1 to Metal3 across the block's north and
+east edges. Metal4, Metal5 and TopMetal1 over the square are the block's,
+for its straps, wires and fill. The LEF leaves the square to the chip in
+this way (section 5.1).
 
 The block is filled to the kit's density rules inside its outline on
 every layer up to TopMetal1 (specification, section 9.6), and the hand-off
@@ -28,11 +35,10 @@ GDS carries that fill in the block's top cell. The chip's fill step must
 leave the block's outline alone on Activ, GatPoly and Metal1 to
 TopMetal1, with one exception: around its process monitor in the keep-out
 the chip fills Activ, GatPoly and Metal1 to Metal3 itself, since the block
-draws nothing there. Metal4, Metal5 and TopMetal1 are already filled over
-the keep-out, and the LEF blocks them. TopMetal2 is the chip's, and the
+draws nothing there. TopMetal2 is the chip's, and the
 block's TopMetal2 density (TM2.c, 25% minimum) is met only by the chip's
-grid and fill over it. The global densities of the filled base of runs 29 and 30
-are given in the table below.
+grid and fill over it. The global densities of the filled base are given
+in the table below.
 
 =========  ===========  ===========  ==========
 Layer      Drawn (%)    Filled (%)   Rule (%)
@@ -50,7 +56,7 @@ TopMetal2  0            0            25 to 70
 
 The block's timing views and plain SPEF leave the fill out, as sign-off
 does. With the fill extracted as grounded metal, which bounds what floating
-fill can add, the base of runs 29 and 30 keeps +0.250 ns of setup at 7.5 ns
+fill can add, the base keeps +0.250 ns of setup at 7.5 ns
 (against +0.322 ns without fill) and the faster revision +0.122 ns at
 7.25 ns (+0.186 ns). Hold at the fast corner does not get worse (+0.035
 against +0.031 ns). The filled
@@ -71,26 +77,23 @@ and commands offered in the first two edges are still taken.
 
 The chip's clock tree must balance the two blocks against the clock
 arrival inside each. The table below gives the latency from each clock
-port to the register clock pins and to the SRAM clock pins of the base
-of run 24 (built at commit fcc2502), on the hand-off wires and without
-derates, as ``make clock-latency`` wrote it into
-``build/handoff/base/clock_tree_*.txt``.
-The ECO revision keeps the base's clock tree (``make clock-latency-eco``).
+port to the register clock pins and to the SRAM clock pins of the base,
+on the hand-off wires and without derates, as ``make clock-latency``
+wrote it into ``build/handoff/base/clock_tree_*.txt``. The ECO revision
+keeps the base's clock tree (``make clock-latency-eco``).
 
 =========  =======================  =====================  =====================
 Corner     ``clk_core`` registers   ``clk_core`` SRAMs     ``clk_cfg`` registers
            earliest, mean, latest   earliest, latest       earliest, latest
 =========  =======================  =====================  =====================
-slow       2.213, 2.502, 2.947 ns   2.483, 2.913 ns        1.906, 2.275 ns
-typical    1.370, 1.548, 1.836 ns   1.533, 1.803 ns        1.168, 1.380 ns
-fast       0.893, 1.014, 1.213 ns   1.009, 1.187 ns        0.750, 0.878 ns
+slow       2.214, 2.504, 2.966 ns   2.505, 2.906 ns        1.899, 2.275 ns
+typical    1.370, 1.549, 1.848 ns   1.546, 1.793 ns        1.164, 1.380 ns
+fast       0.893, 1.015, 1.225 ns   1.017, 1.178 ns        0.748, 0.878 ns
 =========  =======================  =====================  =====================
 
 The port budgets of section 5 count from the mean arrival at the
 registers on each port's path, so a chip tree that delivers the clock to
 both blocks' ports at the same time keeps both blocks' budgets.
-Release 1.0 had a latency of 2.55 ns at slow (sign-off's figure), so a
-chip tree balanced for it must be balanced again.
 
 The router that feeds ``cmd_*`` and takes ``rsp_*`` must reset its own partial
 command and response packets with ``rst_cfg_n``. The block discards a partial
@@ -111,9 +114,10 @@ specification crosses the block's TopMetal1 straps, and the chip's own drop
 adds to them, so the chip budget must leave the block its share of the 3%
 limit.
 
-Decap cells between VDD and VSS, 1.2 nF in all (typical estimate), stand
-beside the block's clock buffers and clock gates. They are sized to the
-clock network's own charge a cycle, so the chip's grid and decoupling must
+The block holds 55,845 decap cells between VDD and VSS, 1.817 nF in all
+(typical estimate), beside its clock buffers and clock gates. They are
+sized to the clock network's own charge a cycle, with more in the tiles
+where that charge is densest, so the chip's grid and decoupling must
 still carry the registers' clock charge and the logic's switching current.
 
 4 Revisions
@@ -144,9 +148,6 @@ wires of the nets that those cells touch.
 from the base's final database, and ``make handoff-eco`` writes the ECO
 revision's into ``build/handoff/eco`` from its own, at 7.25 ns. The ECO
 recipe is the base's with the ECO revision's period and results folder.
-Both were run on runs 18, 19, 20 and 25, the base and its ECO revision,
-and the early timing views of section 5.2 were first written from run
-25's databases.
 Each folder holds the files listed in the table below.
 
 =====================================  ===============  ===============================================
@@ -174,14 +175,24 @@ checked on the plain one.
 5.1 Abstract
 ------------
 
-The LEF blocks Metal1 to Metal5 over the whole outline, which covers the
-keep-out and the database's routing obstructions on Metal1 to Metal3.
-TopMetal2 is free. Two things that ``write_abstract_lef`` leaves wrong are
-mended. It blocks TopMetal1 over the supply straps, where the chip's
-TopMetal2 grid lands, so TopMetal1 is blocked only between and beyond
-them. Its pins carry no antenna areas, so each signal pin is given the
-gate or diffusion area of the cells on its net, from the kit's cell LEF.
-The metal area of the block's own wire on each port net is not given.
+The LEF blocks Metal4 and Metal5 over the whole outline, and every layer
+up to Metal3 over the outline less the keep-out. Its footprint is two
+OVERLAP rectangles that also leave the keep-out out, so the chip can place
+its monitor's cells there (section 1). The database's routing obstructions
+on Metal1 to Metal3 over the keep-out serve the block's own router and
+are not carried to the chip. TopMetal1 is blocked only between and beyond
+the supply straps, where the chip's TopMetal2 grid lands, and TopMetal2 is
+free. Each signal pin carries the gate or diffusion area of the cells on
+its net, from the kit's cell LEF. The metal area of the block's own wire
+on each port net is not given.
+
+``write_abstract_lef`` blocks every layer in use over the whole outline
+and gives the pins no antenna areas, so ``scripts/handoff.tcl`` mends its
+text for the keep-out, the footprint, TopMetal1 and the antenna areas.
+In OpenROAD the legalizer (``detailed_placement``) and the overlap check
+of ``check_placement`` read the footprint, while the padding check of
+``check_placement`` reads the outline and reports a cell in the keep-out
+as a fault of the block.
 
 5.2 Timing views
 ----------------
@@ -198,8 +209,8 @@ clocks, in a session that holds its corner alone, so that no corner takes
 another's clock-to-output delays. The constraints are read without their
 driving cell, which the tool would otherwise count into every arc, so each
 clock pin is taken with a sharp edge. The clock pins carry the tree's
-latency, 2.01 to 2.64 ns for ``clk_core`` at the slow corner (run 17,
-base), in nominal clock-tree-path arcs.
+latency, 1.83 to 2.61 ns for ``clk_core`` at the slow corner, in nominal
+clock-tree-path arcs.
 
 The views carry the block's on-chip variation as sign-off applies it,
 with the specification's derates of 5% early and late on cells and nets.
@@ -228,31 +239,29 @@ earliest change starts at the second stage of the ``clk_cfg`` reset
 synchronizer and its latest at the third. The table below gives the
 earliest and latest change of the three outputs with the widest spread,
 read back as section 5.4 does (from the clock's edge at the test top's
-clock port, through ``sg13g2_buf_2`` and into 20 fF), against sign-off's figure,
-for run 25's base in ns. The ECO revision's agree within 1 ps.
+clock port, through ``sg13g2_buf_2`` and into 20 fF), against sign-off's
+figure, for the base in ns.
 
 ======  ===============  ==============  ==============  ==============  ==============
 Corner  Port             Earliest, view  Earliest,       Latest, view    Latest,
                                          sign-off                        sign-off
 ======  ===============  ==============  ==============  ==============  ==============
-slow    ``cmd_tready``            2.892           3.023           3.988           4.133
-slow    ``scan_out[0]``           3.689           3.807           4.260           4.390
-slow    ``scan_out[4]``           3.490           3.609           4.007           4.140
-typ     ``cmd_tready``            1.773           1.823           2.453           2.509
-typ     ``scan_out[0]``           2.262           2.325           2.630           2.697
+slow    ``cmd_tready``            2.895           3.034           3.991           4.145
+slow    ``scan_out[0]``           3.700           3.817           4.272           4.401
+slow    ``scan_out[4]``           3.490           3.609           4.008           4.140
+typ     ``cmd_tready``            1.774           1.831           2.455           2.518
+typ     ``scan_out[0]``           2.269           2.332           2.638           2.705
 typ     ``scan_out[4]``           2.122           2.184           2.459           2.529
-fast    ``cmd_tready``            1.163           1.171           1.610           1.619
-fast    ``scan_out[0]``           1.498           1.533           1.712           1.749
+fast    ``cmd_tready``            1.164           1.178           1.611           1.627
+fast    ``scan_out[0]``           1.502           1.536           1.717           1.754
 fast    ``scan_out[4]``           1.377           1.407           1.577           1.612
 ======  ===============  ==============  ==============  ==============  ==============
 
-Every output figure of the views lies 0.003 to 0.147 ns before
+Every output figure of the views lies 0.008 to 0.156 ns before
 sign-off's, most at the slow corner, which is the slope of the clock that
-the views take as a sharp edge (section 5.4). The views written before,
-with the latest clock-to-output alone and no derates, gave the earliest
-change of ``cmd_tready`` at the slow corner as 3.504 ns under the chip's
-derates, 0.48 ns after sign-off's, and the late view read alone gives
-3.833 ns, 0.81 ns after it (run 25's base).
+the views take as a sharp edge (section 5.4). A timer that reads the late
+view alone takes the earliest change of ``cmd_tready`` at the slow corner
+as 3.991 ns, 0.96 ns after sign-off's.
 
 The shift mode is left out, and the scan ports are timed in shift with
 the netlist, the SPEF and ``whitchurch_fdc_shift.sdc``.
@@ -264,11 +273,10 @@ Each mode's SDC is the project's, read on the final database with all
 three corners and their wires loaded and written back by ``write_sdc``. It
 sources nothing, and every budget is a plain number. Each port delay
 counts from the register clock pin that lies nearest the clock's mean
-arrival at all three corners together, which for run 17's base is
-``u_lane2/u_farrow/mu_stage[3][4]`` for ``clk_core`` and
-``u_lane_regs3/gen_word[2].value[31]`` for ``clk_cfg``. Sign-off picks the
-nearest at each corner alone, and its port arrivals differ from these by
-1.5 ps at most (run 17, base).
+arrival at all three corners together, which for the base is
+``u_lane2/u_rotator/phi[9]`` for ``clk_core`` and
+``u_lane_regs2/gen_word[1].value[13]`` for ``clk_cfg``. Sign-off picks the
+nearest at each corner alone.
 
 5.4 Read-back
 -------------
@@ -278,14 +286,19 @@ reads the views back and fails on an error or on a difference over its
 tolerance. Each mode's SDC is read in plain ``sta`` with the hand-off
 netlist and SPEF and must give, without a warning, the same worst slacks
 and the same port arrivals and required times as the project's SDC on the
-final database. For run 17's base both give sign-off's worst functional
-slacks, 0.189 ns of setup and 0.034 ns of hold. Each corner's late and
+final database. For the base both give sign-off's worst functional
+slacks, 0.322 ns of setup and 0.031 ns of hold. Each corner's late and
 early timing views and the LEF are then read in a fresh OpenROAD session
 under ``tests/cases/handoff_top.v``, whose ports are the block's, with
 ``tests/cases/handoff_top.sdc``. The top applies sign-off's derates to its
 own cells and none to the block, as section 5.2 asks of the chip. The LEF
-is checked against the floorplan of the specification (section 9), and
-each port's figures through the views are compared with those of
+is checked against the floorplan of the specification (section 9): pins on
+their edges, supply straps open, no obstruction or pin up to Metal3 in the
+keep-out, Metal4 and Metal5 blocked over it, and a footprint that is the
+outline less the keep-out. A placement trial places the block on a chip
+floorplan and legalizes a cell in each corner of the keep-out, which must
+stay where it stands, and one on the footprint beside it, which must be
+moved. Each port's figures through the views are compared with those of
 sign-off's port report, into ``readback.txt``.
 
 Each figure counts from the clock's edge at the top's clock port. Setup is
@@ -293,61 +306,51 @@ the latest input arrival that the block captures and hold the earliest
 input change that it tolerates. The output figures are the latest output
 change, through the late view, and the earliest, through the early view.
 The table below gives, for each corner and figure, the port nearest its
-tolerance for run 25's base, in ns.
+tolerance for the base, in ns.
 
 ======  ==========  =====================  ======  ========  ==========  =========
 Corner  Figure      Port                   View    Sign-off  Difference  Tolerance
 ======  ==========  =====================  ======  ========  ==========  =========
-slow    setup       ``scan_in[7]``         -1.040    -1.029       0.011      0.458
-slow    hold        ``cmd_tdata[31]``       0.679     0.772       0.093      0.440
-slow    output_max  ``rsp_tdata[6]``        3.395     3.542       0.147      0.200
-slow    output_min  ``rsp_tdata[4]``        3.033     3.166       0.133      0.200
-typ     setup       ``scan_in[6]``         -0.281    -0.279       0.002      0.339
-typ     hold        ``scan_in[1]``          0.719     0.828       0.110      0.389
-typ     output_max  ``scan_out[3]``         2.353     2.424       0.071      0.200
-typ     output_min  ``scan_out[3]``         2.052     2.117       0.065      0.200
-fast    setup       ``scan_in[6]``         -0.207    -0.190       0.017      0.290
-fast    hold        ``scan_in[1]``          0.476     0.557       0.081      0.324
-fast    output_max  ``scan_out[3]``         1.538     1.577       0.039      0.200
-fast    output_min  ``scan_out[3]``         1.359     1.395       0.036      0.200
+slow    setup       ``scan_in[7]``         -1.023    -1.023       0.000      0.456
+slow    hold        ``cmd_tdata[1]``        0.702     0.809       0.107      0.440
+slow    output_max  ``rsp_tdata[6]``        3.401     3.557       0.156      0.200
+slow    output_min  ``rsp_tdata[2]``        3.602     3.743       0.141      0.200
+typ     setup       ``scan_in[6]``         -0.270    -0.277      -0.007      0.339
+typ     hold        ``scan_in[1]``          0.726     0.835       0.110      0.390
+typ     output_max  ``scan_out[3]``         2.362     2.434       0.071      0.200
+typ     output_min  ``scan_out[3]``         2.061     2.126       0.065      0.200
+fast    setup       ``scan_in[6]``         -0.198    -0.187       0.011      0.290
+fast    hold        ``scan_in[1]``          0.481     0.562       0.081      0.324
+fast    output_max  ``scan_out[3]``         1.544     1.583       0.039      0.200
+fast    output_min  ``scan_out[3]``         1.365     1.400       0.036      0.200
 ======  ==========  =====================  ======  ========  ==========  =========
 
 The difference is sign-off's figure less the view's. The views take the
 clock pins with a sharp edge, while sign-off drives them through
 ``sg13g2_buf_2``, whose slope adds up to 0.16 ns of latency at the slow
-corner (run 17, base). The latest and the earliest output change must
+corner. The latest and the earliest output change must
 therefore each agree within 0.20 ns either way. An input's path through
 the block is at most its clock's latency L plus its figure, and an input
 may be looser in the view by 0.20 ns plus 5% of twice L and its figure, a
 margin kept from the views that had no derates. Sign-off's report keeps
 only the worst path into each endpoint, so an input's figure there can
 come from a shorter path than the port's worst, and an input may be
-stricter in the view by any amount. For run 25's base, 31 or 32 setup
+stricter in the view by any amount. For the base, 31 or 32 setup
 figures at each corner are stricter in the view, those of the command
 data by up to 4.0 ns at the slow corner.
 
-The views of run 18's base and of its ECO revision, each against its own
-sign-off, both read back within these tolerances at every corner, and so
-did those of run 19 and of run 20, the release build (nearest, in both
-revisions, ``rsp_tdata[6]`` at the slow corner, 0.170 ns against
-0.200 ns). Until run 25 the views had no derates and no early view, and
-the earliest output change was listed and not judged. It came up to
-0.48 ns before the view's for ``cmd_tready`` at the slow corner (0.43 ns
-in run 18). Run 25's views with derates and early views read back within
-the tolerances above at every corner in both revisions, the earliest
-output change included. The input figures moved toward sign-off's: at
-the slow corner the setup figure nearest its tolerance differs by
-0.011 ns, where the views without derates differed by 0.257 ns, and the
-hold figure by 0.093 ns, where they differed by 0.234 ns.
-
-The check is seen to fail on a bad input at the end of each run: the
+The views of both revisions read back within these tolerances at every
+corner, 358 port figures each, and their LEF passes every check above.
+The check is seen to fail on two bad inputs at the end of each run. The
 slow corner's early view with the clock-to-output of ``cmd_tready``
 moved 0.5 ns later, near its late view, fails on that port's earliest
-change by -0.369 ns against 0.200 ns (run 25, both revisions).
+change by -0.361 ns against 0.200 ns. The LEF without its footprint and
+with Metal2 blocked over the outline fails on the Metal2 obstruction in
+the keep-out and in the placement trial.
 
 Some figures were not compared. About a third of the inputs start no
 endpoint's worst path in sign-off's report and so have no sign-off figure
-(34 setup and 32 hold figures for run 17's base, among them
+(34 to 38 setup and 33 hold figures for the base, among them
 ``s2_axis_tdata``, ``s3_axis_tdata``, ``cmd_tlast`` and ``rsp_tready``).
 The resets, which only a ``set_max_delay`` bound constrains, have a setup
 arc in the views but no port delay, and ``scan_en`` and ``scan_mode``,

@@ -78,6 +78,9 @@ Run    Variant   Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area
 30     eco1      sign-off    +0.186    0         +0.031    0         0      1.43        R21
 30     eco       sign-off    +0.186    0         +0.031    0         0      1.43        R21
 31     base      sign-off    +0.303    0         +0.034    0         0      1.43        R21
+32     base      sign-off    +0.322    0         +0.031    0         0      1.43        R22
+32     eco1      sign-off    +0.186    0         +0.031    0         0      1.43        R22
+32     eco       sign-off    +0.186    0         +0.031    0         0      1.43        R22
 =====  ========  ==========  ========  ========  ========  ========  =====  ==========  ======
 
 Run 8 is run 7's database with the repair chains removed by hand, which the
@@ -146,4 +149,8 @@ signoff`` from a clean clone, whose placed, routed and final databases
 and fill equal run 29's byte for byte, with the same sign-off figures
 (record R21). Run 31 builds run 30's placement again from the clock tree
 with the rebalancing of record R19 switched on, through sign-off, which
-leaves only TM2.c open; the rebalancing was not adopted (record R21).
+leaves only TM2.c open; the rebalancing was not adopted (record R21). Run
+32 builds release 1.2 again from a clean clone of commit 50e3af2 on a
+new machine, with run 30's databases and figures; the hand-off views of
+both revisions, with the keep-out left to the chip, were written from it
+(record R22).

@@ -36,7 +36,26 @@ which the block cannot meet because TopMetal2 is the chip's, so both
 read `SIGNOFF OPEN` and `--release` fails on that rule alone. Run 30's
 placed, routed and final databases of both revisions and their fill
 equal those of run 29 (record R20) byte for byte, and so do its sign-off
-figures.
+figures. Run 32 (record R22) built release 1.2 again by the same command
+from a clean clone of commit 50e3af2, whose stage inputs are d7f77a4's,
+on a new machine: its placed and routed databases hash as run 30's and
+its sign-off figures are run 30's. A make from the main checkout on the
+same build folder removed and redrew the ECO revision's fill during that
+revision's sign-off, so its `drc` and `lvs` and its own layout checks
+were run again on the redrawn fill, which equals the first round's
+(record R22).
+
+The hand-off views of both revisions of release 1.2 were written from run
+32's final databases with the scripts of commit 8a880c9 (`make handoff`,
+`make handoff-eco`). Their LEF leaves the process monitor's keep-out to
+the chip: no obstruction on any layer up to Metal3 over it and a
+footprint (OVERLAP shapes) without it, while Metal4, Metal5 and TopMetal1
+stay blocked (integration notes, sections 1 and 5.1). `make
+handoff-check` and `make handoff-check-eco` read both back within
+tolerance at every corner, 358 port figures each, and fail as they must
+on both bad inputs, one of them the LEF as it was before. Release 1.1's
+views, as commit fcc2502 writes them, block the keep-out to the chip and
+were not written again.
 
 Release 1.1 is commit fcc2502: release 1.0's design with a clock tree
 sized for power. Both revisions are **signed off** on run 24, one `make
@@ -184,12 +203,11 @@ deck's. Setup is at the slow corner in `func`, at 7.5 ns for the base and
 Every own layout check passed on both revisions (scan flush, four-state,
 routed floorplan and keep-out, TopMetal2, decap, ECO caps, fill timing),
 and the labelled bad-input calls of `make fill-timing`, `make eco-caps`
-and `make handoff-check` failed as they must. `make handoff` and `make
-handoff-eco` wrote both revisions' views, with the filled GDS and the filled SPEF beside the plain one, and
-`make handoff-check` and `make handoff-check-eco` read them back within
-tolerance at every corner (358 port figures each). `make clock-latency`
-wrote the base's latency table: `clk_core` registers arrive between
-2.214 and 2.966 ns at the slow corner (mean 2.504 ns).
+and `make handoff-check` failed as they must. The views of both
+revisions, with the filled GDS and the filled SPEF beside the plain one,
+are those of run 32 described above. `make clock-latency` gave the
+base's latency table in runs 30 and 32: `clk_core` registers arrive
+between 2.214 and 2.966 ns at the slow corner (mean 2.504 ns).
 
 The kit's extra rules ran on run 26's filled GDS files (the same fill
 before the fix) and found the fill's own pieces too close together on
@@ -397,8 +415,8 @@ items are those of the table below, rebuilt from the release commit.
   corner with sign-off's 5% derates inside, so the chip's timer must read
   both (`read_liberty -max` and `-min`) and must not derate the block's
   arcs again (integration notes section 5.2). A timer that reads the late
-  view alone takes the earliest change of `cmd_tready` 0.81 ns later than
-  sign-off's at the slow corner (run 25's base).
+  view alone takes the earliest change of `cmd_tready` 0.96 ns later than
+  sign-off's at the slow corner (release 1.2's base, run 32).
 - The SDC does not limit clock-path slew, so no own clock-slew measurement
   is made; sign-off's clock check reads the slew at the typical corner.
 - The design is one flat level, so flat timing across a hierarchy does not
